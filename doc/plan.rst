@@ -1,0 +1,686 @@
+=================
+Cuprite-PLE plan
+=================
+
+Cuprite-PLE builds and replays the Verlet pair list for one force-pipeline
+cluster of the molecular dynamics accelerator. The host loads a cell group into
+four position banks. Every few time steps the block tests every home atom
+against every loaded atom and writes the pairs that pass into two list buffers.
+On every step it reads the list back, fetches the positions and sends the pairs
+to the force pipelines on four output lanes. The chip carries sixteen copies.
+Each is one flat macro in ASAP7, closed at 941 ps (1.0625 GHz) at the slow
+corner.
+
+This document is the specification of the block with its floorplan and
+clocking. Everything that can be seen at the ports and registers, bit by bit and
+cycle by cycle, is specified in ``interface.rst``.
+
+
+Operation
+=========
+
+A cell group is the home atoms followed by the imported half shell. Each atom
+has a slot from 0 to 1023. Home atoms occupy slots 0 to ``HOME_COUNT``-1 and
+imported atoms the slots above them, up to ``ATOM_COUNT``-1. An atom word holds
+the three coordinates as unsigned 16-bit fractions of the periodic box and a
+16-bit atom index. The host drives the block with three commands, written to
+the ``COMMAND`` register in the IDLE state.
+
+Fill
+   The host streams the cell group into the position banks over the 128-bit
+   fill port, two atoms a beat and one beat a cycle. A full group of 1,024
+   atoms takes 512 cycles. A fill makes the current list invalid.
+
+Build
+   The filter array holds ``LANES`` home atoms, one in each lane, while the
+   broadcast unit sends every loaded atom past them, one a cycle. Each lane
+   tests its pair and the compactor writes the survivors into the list buffers.
+   One pass over all loaded atoms is a sweep, and there is one sweep for every
+   group of ``LANES`` home atoms. The list then stays valid until the next fill
+   or build.
+
+Replay
+   The replay unit reads the list from its first word, fetches each neighbor
+   position from its bank, joins it with the home position and sends the pair
+   on output lane k mod 4, where k counts the pairs of the replay. A list can
+   be replayed any number of times.
+
+The filter array follows the tensor processing engine of "In Search of the
+Performance- and Energy-Efficient CNN Accelerators" (Sections 3.2 and 4.2).
+There one weight vector is broadcast to every vector MAC unit each cycle while
+each unit keeps its own pixel. Here one neighbor atom is broadcast to every lane
+each cycle while each lane keeps its home atom. The loaded cell group is reused
+for every home group until the next fill, much as the Xin FIFO of the same paper
+reuses a pillar until it is flushed (Section 5).
+
+Fill, build and replay never run at the same time, so the banks and list
+buffers each serve one unit at a time. The only contention inside a command is
+between the replay fetches for one bank, described under Replay below.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - Unit
+     - Module
+     - Job
+   * - Fill
+     - ``ple_fill``
+     - Accepts beats in the FILL state and writes two banks a cycle.
+   * - Bank port
+     - ``ple_bank_port`` (4)
+     - Address, write and read select for one bank, chosen by state.
+   * - Sequencer
+     - ``ple_sequencer``
+     - IDLE, FILL, BUILD and REPLAY, the home-group and sweep counters, and
+       the build issue signals.
+   * - Registers
+     - ``ple_regs``
+     - Configuration and status in the clk domain, and the served side of the
+       register handshake.
+   * - Register port
+     - ``ple_reg_port``
+     - The cfg_clk side of the handshake.
+   * - Broadcast
+     - ``ple_broadcast``
+     - The bank read register and the broadcast trunk.
+   * - Filter lane
+     - ``ple_lane`` (``LANES``)
+     - Home and shadow home registers, the lane test and the half-shell rule.
+   * - Compactor
+     - ``ple_compactor``
+     - Packs each cycle's survivors into list words.
+   * - Replay
+     - ``ple_replay``
+     - List reads, entry unpacking and the two replay home sets.
+   * - Gather
+     - ``ple_gather``
+     - Bank arbitration, the crossbar, the output pipelines and skid buffers.
+   * - Wrappers
+     - ``ple_sram_256x64``, ``ple_sram_256x128``, ``ple_clock_gate``,
+       ``ple_sync``, ``ple_reset_sync``
+     - The SRAM macros and the kit cells for clock gating, synchronizers and
+       reset synchronizers.
+
+
+Build pipeline
+--------------
+
+The sequencer issues one slot a cycle. Slot s is read from bank ``s[1:0]`` at
+address ``s[9:2]``, and a sweep visits the four banks in turn. The bank read
+register drives the broadcast trunk, which runs north to south along the west
+end of the lane array and reaches every lane in the same cycle.
+
+Each lane keeps a home register and a shadow home register. The shadow register
+captures its next home atom from the trunk in the cycle when the broadcast slot
+is the next group's first slot plus the lane number. Every sweep passes every
+slot, so the next group is loaded by the end of the current sweep without a
+bank read or extra wires, and the next sweep starts in the following cycle. The
+first group is captured by a short pass over its own slots before the first
+sweep. The lanes do not store their home slots, which are the first slot of the
+group plus the lane number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Stage
+     - Work
+     - Register (bits per lane)
+   * - 1
+     - Bank read, broadcast register
+     - Broadcast atom (64, shared by all lanes)
+   * - 2
+     - Modular differences, magnitudes, half-shell compare
+     - Three magnitudes and the keep bit (49)
+   * - 3
+     - Axis limits, three 11-bit squares
+     - Three squares and the in-range bit (67)
+   * - 4
+     - Sum and compare with ``THRESHOLD``
+     - Pass bit (1)
+   * - 5
+     - Compactor pointer advance and word packing
+     - List word registers
+
+With the home and shadow registers of 64 bits each, a lane holds 245 register
+bits. The compactor receives the pass bits of all lanes together with the
+broadcast slot, which the broadcast unit delays to match.
+
+
+Lane test
+---------
+
+Coordinates are fractions of the periodic box, so the 16-bit modular difference
+of two coordinates, read as a signed number, is the minimum-image component. An
+axis whose magnitude exceeds ``RCUT_SKIN`` rejects the pair. Because
+``RCUT_SKIN`` has 13 bits, cutoff plus skin stays below 8192, an eighth of the
+box, and a magnitude that passes fits in 13 bits. Bits 12 to 2 of each magnitude
+are squared and the three squares are summed. The sum is at most 3 x 2047² =
+12,570,627, which fits in 24 bits. The pair passes when the sum is at most
+``THRESHOLD``. The exact rule is in ``interface.rst``.
+
+We now show that the truncated test never rejects a pair that the exact test
+keeps. Let R be cutoff plus skin in coordinate units, m the magnitude of one
+axis and t = floor(m/4) the value of bits 12 to 2. Then 4t <= m, so 16t² <=
+m². Summed over the axes, 16s <= d², where s is the sum the lane forms and
+d² is the exact squared distance. A pair with d <= R therefore has s <=
+R²/16, and because s is an integer it also has s <= floor(R²/16). Its axes
+have m <= d <= R. The host therefore programs ``RCUT_SKIN`` = ceil(R) and
+``THRESHOLD`` = floor(R²/16), and every pair within R passes.
+
+The test keeps a few pairs just outside R. Since m <= 4t + 3 on each axis, a
+passing pair has d <= 4 sqrt(s) + 3 sqrt(3) and lies within R + 5.2 units.
+For example, with a 10 nm box one unit is 0.153 pm. A cutoff plus skin of 1.2 nm
+is R = 7,864 units, which gives ``RCUT_SKIN`` = 7864 and ``THRESHOLD`` =
+3,865,156, and the extra shell is under 0.001 nm thick. The force pipelines
+apply the exact cutoff, and these pairs cost a little throughput and no
+accuracy.
+
+The half-shell rule runs in the same lane. A pair of two home atoms is kept when
+the lane's atom index is below the broadcast atom's index, so it is kept once
+and an atom never pairs with itself. A pair of a home atom with an imported atom
+is always kept, because the host loads only half of the surrounding shell. Only
+home atoms enter the lanes.
+
+
+List format
+-----------
+
+All survivors of one cycle share the broadcast atom, so the list is written in
+that order. Each list entry is a 2-bit tag above a 10-bit slot. For a broadcast
+atom with p survivors the compactor appends one NEIGHBOR entry and p HOME
+entries. A GROUP entry with the group's first slot goes ahead of the first
+NEIGHBOR entry of each home group that has survivors, and END closes the list. A
+list word holds ten entries and a 4-bit count. The list holds 512 words, which
+is 5,120 entries.
+
+The write pointer advances in a single cycle by every entry written in that
+cycle, which is p, plus one when p is not zero, plus one on a group's first
+surviving cycle. This is a ``LANES``-input popcount, a pointer add and a wrap
+mux that subtracts 0, 10 or 20. The worst cycle writes ``LANES`` + 2 entries.
+With the pointer at 9 and ``LANES`` = 10 that reaches 21, and at ``LANES`` = 9
+and 10 a cycle can complete two words. Consecutive words go to different list
+buffers, so both buffers are written in that cycle. A build that runs out of
+room sets ``OVERFLOW``, stops writing and finishes its sweeps, and an overflowed
+list is not replayed.
+
+
+Replay pipeline
+---------------
+
+The replay reads both list buffers at the same address and gets two words
+(20 entries) a cycle and keeps a few words ahead of the unpack. Four pairs need
+at most eight entries, four HOME and four NEIGHBOR, which the list reads always
+cover. Each NEIGHBOR entry fetches one position from bank
+``slot[1:0]``, and each HOME entry after it becomes one pair. Up to four fetches
+issue a cycle, one per bank. When two fetches need the same bank, the later one
+in list order waits a cycle. Pairs leave in list order, and a stalled output
+lane stops the replay once its skid buffer is full.
+
+The replay has two home sets of ``LANES`` positions. The build records the first
+slot of the list's first group, and REPLAY loads that group into the first set
+in parallel with the first list reads. When the unpack meets a later GROUP entry
+it loads that group into the idle set ahead of any neighbor fetch, and the sets
+swap with the new group's first pair. The unpack holds at a GROUP entry until
+the previous group's swap has happened and no pair in flight still needs the set
+that is about to be loaded. Without that hold, a group with a single pair
+followed at once by another GROUP would reload the set that the group before it
+still uses.
+
+Let A be the clk edge at which the list buffers take the first read address of
+a replay (the edge after the state becomes REPLAY). The stages below are the
+cycles after A. The port shows the first pair at edge A+6, which meets the
+specification's limit of 6 cycles with nothing to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Cycle
+     - Ends at
+     - Stage
+   * - 1
+     - A+1
+     - List buffer read, data taken by the list data register
+   * - 2
+     - A+2
+     - Entry unpack
+   * - 3
+     - A+3
+     - Bank arbitration, address taken by the bank
+   * - 4
+     - A+4
+     - Position bank read, taken by the crossbar register halfway to the east
+       edge
+   * - 5
+     - A+5
+     - Crossbar to the output register beside the pair pins
+   * - 6
+     - A+6
+     - Pair valid at the port
+
+The limit holds for a pair whose home set is loaded and whose fetch meets no
+conflict. The first group needs at most ceil(``LANES``/4) reads in one bank,
+because a group is ``LANES`` consecutive slots spread over four banks. That is
+two reads at ``LANES`` = 6 to 8 and three at 9 and 10. The home loads take the
+bank slots at A, A+1 and A+2 and are done before the first neighbor fetch
+reaches the banks at A+3.
+
+
+Throughput
+==========
+
+During a sweep every lane tests one candidate pair a cycle, which gives the
+build ``LANES`` candidate pairs a cycle. With G = ceil(``HOME_COUNT``/``LANES``)
+home groups, a build spends
+
+    ``BUILD_CYCLES`` = min(``LANES``, ``HOME_COUNT``) + G x ``ATOM_COUNT`` + D
+
+cycles in the BUILD state. The first term is the pass that captures the first
+group and D is the fixed pipeline depth from the last broadcast to the return
+to IDLE, whose value is given in ``interface.rst``. For example, with 1,000
+atoms, 200 home atoms and ``LANES`` = 8 there are 25 groups, and the build takes
+8 + 25,000 + D cycles. For any D up to 16 that is above 0.999 candidate pairs
+per lane and cycle, against the specification's floor of 0.95.
+
+The replay sends four pairs a cycle when its fetches meet no conflicts. A group
+change costs up to ceil(``LANES``/4) cycles when every bank is busy with
+fetches, because the home loads take the banks first. At ``LANES`` = 8 that is
+two cycles, and a workload whose groups average 200 pairs replays at
+200 / (50 + 2) = 3.85 pairs a cycle before conflicts. Groups must average at
+least 152 pairs to reach the specification's 3.8 at ``LANES`` = 8, and 228 pairs
+at ``LANES`` = 9 or 10. The replay latency is at most 6 cycles, as derived
+above.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+     - Everything but the cfg_clk side of the register handshake.
+   * - ``cfg_clk``
+     - 5 ns
+     - 10 ns
+     - Request level, captured request, acknowledge and read data register.
+
+The two clocks are asynchronous. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps in both modes. Timing is closed at SS (0.63 V, 100 C) with
+5% on-chip variation on cells and nets, early and late, and hold is met at SS
+and FF. The SRAM macros have only a typical Liberty view. They carry a 10%
+derate instead, and every figure below that depends on their timing is an
+estimate.
+
+
+Timing budget
+-------------
+
+A register-to-register path in the clk domain has 941 - 28 = 913 ps. The 5%
+late derate leaves 913 / 1.05 = 870 ps of nominal delay. An LVT scan flop at SS
+takes about 80 ps from clock to output and needs about 30 ps of setup, which
+leaves a stage about 760 ps for logic and wire, less a few picoseconds of clock
+variation on the uncommon part of the tree.
+
+The port budgets count from the clock at the port registers. What they leave
+inside the block is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 12 16 36
+
+   * - Interface
+     - Period
+     - Budget
+     - Left inside
+     - Use
+   * - Position fill
+     - 941 ps
+     - 515 ps
+     - 398 ps
+     - Input buffer and wire to the fill register in the west strip, or clock
+       to output of ``fill_ready`` and the reset gate.
+   * - Pair output k
+     - 941 ps
+     - 375 ps
+     - 538 ps
+     - Output register beside the pins, or ``pairK_ready`` to the skid
+       buffer select in the east strip.
+   * - Register port
+     - 5 ns
+     - 2.5 ns
+     - 2,472 ps
+     - The cfg_clk side registers in the west strip.
+   * - SRAM read (estimate)
+     - 941 ps
+     - 240 ps
+     - 643 ps
+     - Wire and logic from the macro output to the next register.
+
+Left inside is the period less the budget and the 28 ps uncertainty. After the
+5% derate and the flop's setup the fill inputs have about 350 ps. The fill
+register is therefore placed within a few micrometers of the fill pins and
+``fill_ready`` comes straight from a register. The pair ready input has about
+480 ps and stays inside the east strip. The stall it causes reaches the replay
+through a register, which is what the skid buffer is for.
+
+The SRAM row rests on the typical-only view. The kit gives 218 ps from clock to
+output for both macros, which is 240 ps with the 10% derate, and 50 ps of setup.
+A macro read therefore leaves about 610 ps for wire and logic after derate and
+setup. This covers the bank read into the broadcast register, the list read into
+the list data register and the position read that crosses about 80 um to the
+crossbar register. These figures are estimates until the macros have slow and
+fast views.
+
+Hold at the ports is checked with a minimum delay of zero, and each input path
+needs at least the flop's hold time plus 8 ps and the port-register skew. The
+flow inserts hold buffers where the fast corner needs them.
+
+
+Crossings and resets
+--------------------
+
+The register file is in the clk domain and the cfg_clk domain holds only the
+handshake. The request level crosses into clk through ``ple_sync``. The clk side
+serves the request once, on the third clk edge after the level rises, and then
+holds a served flag and the read data until it sees the level low. The served
+flag crosses back through ``ple_sync``. Address, write data and read data cross
+as held buses qualified by those levels. The timing of every step, and the
+outcome of an access in flight at each reset, is given in ``interface.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Crossing
+     - Direction
+     - Method
+   * - Request level
+     - cfg_clk to clk
+     - ``ple_sync``, two flops, not reset by ``rst_n``
+   * - ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - cfg_clk to clk
+     - Held while the level is high, read at the serving edge
+   * - Served flag
+     - clk to cfg_clk
+     - ``ple_sync``, two flops
+   * - Read data
+     - clk to cfg_clk
+     - Held while the served flag is high, registered in cfg_clk
+   * - ``rst_n``, ``cfg_rst_n``
+     - pin to domain
+     - ``ple_reset_sync``, asynchronous assert and synchronous release
+
+A held bus is read at least two clk periods (1,882 ps) after it changes when it
+crosses into clk, and at least one cfg_clk period after when it crosses into
+cfg_clk. Every crossing path therefore gets ``set_max_delay
+-ignore_clock_latency`` of 941 ps with ``set_false_path -hold``, which leaves at
+least 941 ps of margin. The reset pins keep a bound of the same kind rather than
+a false path.
+
+Each reset pin enters its domain through ``ple_reset_sync``, whose output
+``reset`` is active high. Every other flop has a synchronous reset, because
+ASAP7's scan flops have no asynchronous reset. A reset of the clk domain alone
+returns the sequencer to IDLE, empties the pipelines and marks the list invalid,
+while the banks and list buffers keep their contents. A reset of the cfg_clk
+domain alone leaves the clk domain running. While a domain is in reset its ports
+accept nothing. For that reason ``fill_ready``, every ``pairK_valid`` and
+``reg_ack`` are forced low by the domain's reset directly and not one cycle
+later through their registers.
+
+
+Clock gating and scan
+---------------------
+
+Each unit with idle periods has its own ``ple_clock_gate`` around an ICG cell,
+with ``scan_en`` on its test enable. The main gated groups are the lanes, the
+lane shadow registers, the gather output pipelines and the fill path. The
+domain reset opens every clock gate, so gated registers see the reset too. The
+SRAM clock pins join the register tree rather than a separate macro tree.
+
+Every flop becomes an SDFH scan flop after synthesis, except the flops of the
+reset synchronizers, which need an asynchronous clear. Chains are stitched by
+placement with one clock domain per chain. There are 16 chains on clk
+(``scan_in[15:0]`` to ``scan_out[15:0]``) and one on cfg_clk (``scan_in[16]`` to
+``scan_out[16]``). The scan outputs are tied low in the RTL until insertion. We
+expect about 5,700 flops at ``LANES`` = 8, about 360 a chain, which shift in
+3.6 us at 100 MHz. This count is an estimate and will be replaced by the
+scan-inserted netlist. The scan ports have 3 ns each way, 30% of the shift
+period.
+
+
+Floorplan
+=========
+
+The core is 1.4 times as wide as it is tall, and data flows from west to east.
+Utilization is standard-cell plus macro area over core area, 56% at the
+floorplan of the scan-inserted netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 20 32
+
+   * - Macro
+     - Count
+     - Size
+     - Area
+   * - ``fakeram_256x64`` (position bank)
+     - 4
+     - 16.72 x 42 um
+     - 2,809 um²
+   * - ``fakeram_256x128`` (list buffer)
+     - 2
+     - 16.72 x 84 um
+     - 2,809 um²
+   * - Total
+     - 6
+     -
+     - 5,618 um²
+
+The standard cells are estimated at 6,500 um², about 50,000 cells of
+0.13 um² on average. This figure is an estimate to be replaced by the
+first synthesis, which sets the outline. The core area is then
+(6,500 + 5,618) / 0.56 = 21,639 um², and at 1.4:1 the core is
+174.05 um wide and 124.32 um tall, which is 460 rows of 0.27 um. The cells fill
+41% of the area outside the macros. The outline is fixed at RTL freeze.
+
+
+Regions
+-------
+
+The region widths come from the macros' LEF width of 16.72 um and add up to the
+core width. They are derived again from the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 20 50
+
+   * - Region, west to east
+     - Width
+     - x range
+     - Contents
+   * - West strip
+     - 6.00 um
+     - 0 to 6.00
+     - Fill input registers, register-port logic, reset synchronizers.
+   * - Bank pair
+     - 49.44 um
+     - 6.00 to 55.44
+     - Banks 0 and 1 stacked (MY, pins east), a 16 um bank channel with the
+       bank ports and the broadcast register, banks 2 and 3 stacked (R0, pins
+       west). The sequencer and the register file use the rows above and below
+       the banks.
+   * - Lane array
+     - 57.17 um
+     - 55.44 to 112.61
+     - ``LANES`` strips stacked north to south with their stages west to east,
+       the broadcast trunk along the west end, and the crossbar registers and
+       replay home sets in a column at the east end.
+   * - List pair
+     - 49.44 um
+     - 112.61 to 162.05
+     - List buffer 0 (MY, pins east), a 16 um list channel with the compactor
+       word registers and the replay unpack, list buffer 1 (R0, pins west).
+   * - East strip
+     - 12.00 um
+     - 162.05 to 174.05
+     - Output registers and skid buffers of pair lanes 0 to 3, each beside its
+       pins.
+
+The sum is 6.00 + 49.44 + 57.17 + 49.44 + 12.00 = 174.05 um. The stacked banks
+are 84 um tall and the list buffers 84 um. Each macro column is centered with
+about 20 um of rows above and below it. Every macro has a 2 um halo, which
+leaves 12 um of placeable width in each channel. The macros block M1 to M4
+only, so the broadcast, the bank addresses and the crossbar route over them on
+M5 to M7.
+
+The long wires follow the data flow. The position crossbar runs about 80 um
+from the bank pins to the crossbar column and about 60 um over the list buffers
+to the east strip, and each half closes in one cycle. The bank addresses of the
+replay run about 100 um west from the list channel in cycle 3.
+
+
+Bit-slice columns
+-----------------
+
+A placement script puts every lane, compactor and gather pipeline register in
+bit-ordered columns, bit 0 southmost. After optimization each register stays
+within 2 um of its scripted site, and the script reports the largest distance.
+
+A lane strip is 124.32/``LANES`` um tall and has floor(460/``LANES``) rows. At
+``LANES`` = 8 that is fewer than the 64 bits of the home register. A stage
+therefore takes as many columns as its bits need in the rows of its strip. The
+bits are spread evenly over a stage's columns, in order from the westmost
+column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 12 12 12 10 18
+
+   * - ``LANES``
+     - Rows
+     - Home (64)
+     - Shadow (64)
+     - Magnitudes (49)
+     - Squares (67)
+     - Pass (1)
+     - Columns, width
+   * - 6
+     - 76
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 5, 6.8 um
+   * - 7
+     - 65
+     - 1
+     - 1
+     - 1
+     - 2
+     - 1
+     - 6, 8.1 um
+   * - 8
+     - 57
+     - 2
+     - 2
+     - 1
+     - 2
+     - 1
+     - 8, 10.8 um
+   * - 9
+     - 51
+     - 2
+     - 2
+     - 1
+     - 2
+     - 1
+     - 8, 10.8 um
+   * - 10
+     - 46
+     - 2
+     - 2
+     - 2
+     - 2
+     - 1
+     - 9, 12.2 um
+
+Each column entry is ceil(bits/rows). The width assumes 1.35 um for an SDFHx1
+flop. The columns take at most 12.2 um of the 57.17 um strip and leave the
+rest for the subtractors, squarers and adders between them.
+
+The gather registers do not depend on ``LANES``. The east strip and the
+crossbar column are split into four bands of 115 rows, one per pair lane and
+lane 0 northmost. Each band holds a 121-bit output register (the pair and its
+valid bit), a 121-bit skid buffer and, in the crossbar column, a 121-bit
+crossbar register, each in two columns. The four output registers need 484 rows
+against the core's 460, which is why they cannot form a single column. The
+compactor word registers have 128 bits and each takes one column of the list
+channel.
+
+
+Pins
+----
+
+The block has 740 signal pins on M4 and M6, the horizontal layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 12 26
+
+   * - Edge
+     - Ports, north to south
+     - Pins
+     - Average pitch
+   * - West
+     - Register port (83), fill port (130), ``clk``, ``cfg_clk``, ``rst_n``,
+       ``cfg_rst_n`` (4), scan (35)
+     - 252
+     - 0.49 um
+   * - East
+     - Pair lanes 0, 1, 2 and 3 (122 each)
+     - 488
+     - 0.25 um
+
+Each pair lane has its own band of 31.08 um on the east edge, with the data
+bits in order, bit 0 southmost, and the pins line up with the output register
+columns. The east pitch is about five M4 tracks of 48 nm a pin. The fill port
+sits near the middle of the west edge because it feeds both bank columns.
+
+
+Power grid
+----------
+
+The grid has followpins on M1 and M2 along every row, intermediate straps on M5
+and M6, and the top straps on M8 and M9. The M5 straps also run over the
+macros, where they pick up the macros' supply pins on M4. The block's supply
+pins ``VDD`` and ``VSS`` are on M9.
+
+The static IR drop is at most 2% per rail, which is 14 mV of the 0.7 V typical
+supply at which the drop is analysed. The power figure uses 5 mW for each SRAM
+macro at full load, an estimate. The macros alone then draw 30 mW, or 43 mA on
+each rail. The cells' share comes from the workload's activity. The M5 and M6
+strap pitch is set from the first IR run.
+
+
+Cells and layers
+----------------
+
+Cells are LVT, with SLVT on at most 28% of them. Timing repair may use SLVT on
+the squarers, the compactor popcount and pointer add, and the crossbar drivers.
+Signals route on M2 to M7. M1 carries only the cells' own shapes and the
+followpins, and M8 and M9 carry power only.
