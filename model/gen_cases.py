@@ -23,16 +23,17 @@ CONFIG_FIELDS = (
     "OVERFLOW", "list words", "replayed pairs", "first group slot", "BUILD_CYCLES without D",
 )
 BOX = 0x10000
+LANES = model.LANES
 
 
 @dataclass
 class Case:
-    lanes: int
     atoms: list
     home_count: int
     rcut_skin: int
     threshold: int
     check: object = None
+    lanes: int = LANES
 
 
 @dataclass
@@ -107,7 +108,7 @@ def icosahedron():
     return [tuple(c / norm for c in v) for v in vertices]
 
 
-# Lane 4 sits next to lane 0 so a neighbor can pass exactly those two lanes (both in bank 0).
+# Lane 4 sits next to lane 0 so a neighbor can pass exactly those two lanes, which share a bank.
 VERTEX_ORDER = (0, 1, 2, 3, 5, 4, 6, 7, 8, 9, 10, 11)
 
 
@@ -170,7 +171,7 @@ class ClusterScene(Scene):
 
     SPACING = 8192
 
-    def __init__(self, lanes, groups, seed, rcut_skin=2000):
+    def __init__(self, groups, seed, lanes=LANES, rcut_skin=2000):
         super().__init__(seed)
         self.lanes = lanes
         self.rcut_skin = rcut_skin
@@ -221,7 +222,7 @@ class ClusterScene(Scene):
             if check:
                 check(result)
 
-        return Case(self.lanes, self.atoms(), len(self.homes), self.rcut_skin, self.threshold, verify)
+        return Case(self.atoms(), len(self.homes), self.rcut_skin, self.threshold, verify, self.lanes)
 
 
 def first_cycles(result):
@@ -234,6 +235,10 @@ def first_cycles(result):
 
 # Cases
 
+# Home cell in 2 x 6 x 5 sub-cells, with one 2 x 3 x 1 block of them per group of six
+WORKLOAD_GRID = (2, 6, 5)
+
+
 @case("Sustained build and replay on a realistic cell group, for the throughput and activity figures.")
 def workload():
     rcut_skin = 3000
@@ -242,16 +247,17 @@ def workload():
     scene = Scene(seed=7)
     rng = scene.rng
 
-    # home cell, one octant per group
-    for octant in range(8):
-        for sub in range(8):
-            cell = [2 * ((octant >> k) & 1) + ((sub >> k) & 1) for k in range(3)]
-            scene.add_home(tuple(origin[k] + (cell[k] + 0.5 + rng.uniform(-0.3, 0.3)) * side / 4
+    # home cell, one block per group
+    for block in range(10):
+        for sub in range(6):
+            cell = (sub & 1, 3 * (block & 1) + (sub >> 1), block >> 1)
+            scene.add_home(tuple(origin[k] + (cell[k] + 0.5 + rng.uniform(-0.3, 0.3)) * side / WORKLOAD_GRID[k]
                                  for k in range(3)))
+    require(len(scene.homes) % LANES == 0, "workload HOME_COUNT is not a multiple of LANES")
 
     # imported half shell in coarse-cell order
     shell = []
-    while len(shell) < 448:
+    while len(shell) < 452:
         x, y, z = (rng.uniform(-rcut_skin, side + rcut_skin) for _ in range(3))
         inside_x = 0 <= x < side
         inside_y = 0 <= y < side
@@ -265,26 +271,33 @@ def workload():
         require(not result.overflow and 3500 <= result.list_length <= 5000, "list length out of range")
         several = sum(1 for c in result.cycles if len(c.survivors) >= 2)
         require(several * 3 >= 2 * len(result.cycles), "too few neighbors with several survivors")
+        groups = model.group_count(result.home_count, result.lanes)
+        require(result.pair_count >= 200 * groups, "groups too short for the replay figure")
 
-    return Case(8, scene.atoms(), 64, rcut_skin, model.threshold_for(rcut_skin), check)
+    return Case(scene.atoms(), len(scene.homes), rcut_skin, model.threshold_for(rcut_skin), check)
 
 
-@case("Compactor pointer: every lane passing on a group's first surviving cycle at each pointer "
-      "value 0 to 9, and group starts and ends on word boundaries mid-list.")
-def r2_pointer():
-    scene = ClusterScene(lanes=8, groups=14, seed=21)
+def pointer_case(lanes, seed, tail):
+    """Ten groups of (full, full, one) survivors, then a tail of groups.
+
+    Each of the ten groups writes 2 x lanes + 5 entries, 17 at LANES 6 and 21 at LANES 8, so their
+    first cycles start at every pointer value. The tail puts a partial first cycle on a word boundary
+    and ends another first cycle on one."""
+    scene = ClusterScene(groups=10 + len(tail), seed=seed, lanes=lanes)
     for group in range(10):
-        for count in (8, 8, 1):
+        for count in (lanes, lanes, 1):
             scene.neighbor(group, count)
-    for group, counts in ((10, (8, 3, 5)), (11, (3, 1)), (12, (1,)), (13, (8, 8, 8, 2))):
+    for group, counts in enumerate(tail, 10):
         for count in counts:
             scene.neighbor(group, count)
 
     def check(result):
         firsts = first_cycles(result)
-        full = {c.pointer % 10 for c in firsts if len(c.survivors) == 8}
+        full = {c.pointer % 10 for c in firsts if len(c.survivors) == lanes}
         require(full == set(range(10)), "full first cycles miss a pointer value")
-        require(any(c.pointer % 10 == 0 and c.pointer > 0 and len(c.survivors) < 8 for c in firsts),
+        require(any(c.pointer % 10 == 9 and len(c.entries) == lanes + 2 for c in firsts),
+                "no full first cycle at pointer 9")
+        require(any(c.pointer % 10 == 0 and c.pointer > 0 and len(c.survivors) < lanes for c in firsts),
                 "no partial first cycle on a word boundary")
         require(any((c.pointer + len(c.entries)) % 10 == 0 and c.pointer % 10 != 0 for c in firsts),
                 "no first cycle that ends on a word boundary")
@@ -292,10 +305,21 @@ def r2_pointer():
     return scene.case(check)
 
 
+@case("Compactor pointer: every lane passing on a group's first surviving cycle at each pointer "
+      "value 0 to 9, and group starts and ends on word boundaries mid-list.")
+def r2_pointer():
+    return pointer_case(LANES, 21, ((6, 3, 5, 1), (3, 1), (1,), (6, 6, 6, 2)))
+
+
+@case("Compactor pointer at LANES 8, as r2_pointer, for a trial build at that lane count.")
+def r2_pointer_l8():
+    return pointer_case(8, 21, ((8, 3, 5), (3, 1), (1,), (8, 8, 8, 2)))
+
+
 @case("Compactor pointer at LANES 10: twelve entries in one cycle from every pointer value, "
       "so the cycle at pointer 9 completes two words.")
 def r2_pointer_l10():
-    scene = ClusterScene(lanes=10, groups=10, seed=22)
+    scene = ClusterScene(groups=10, seed=22, lanes=10)
     for group in range(10):
         for count in (10, 10, 7):
             scene.neighbor(group, count)
@@ -310,38 +334,39 @@ def r2_pointer_l10():
     return scene.case(check)
 
 
-@case("Replay home sets: GROUP, NEIGHBOR and HOME entries in bank 0 at list start (first group "
-      "slot 8) and mid-list, then a group change every 40 pairs with one pair per neighbor and "
+@case("Replay home sets: GROUP, NEIGHBOR and HOME entries in one bank at list start (first group "
+      "slot 6) and mid-list, then a group change every 40 pairs with one pair per neighbor and "
       "four fetches a cycle.")
 def r1_groups():
-    scene = ClusterScene(lanes=8, groups=10, seed=11)
+    scene = ClusterScene(groups=10, seed=11)
 
     # one bank at list start, group 0 has no survivors
+    scene.align(model.bank_of(LANES))
     scene.neighbor(1, {0, 4})
     for count in (3, 5, 2):
         scene.neighbor(1, count)
 
     # one bank mid-list
-    scene.align(0)
+    scene.align(model.bank_of(2 * LANES))
     scene.neighbor(2, {0, 4})
-    scene.neighbor(2, 6)
-    scene.align(0)
+    scene.neighbor(2, 4)
+    scene.align(model.bank_of(3 * LANES))
     scene.neighbor(3, {4})
-    scene.neighbor(3, 4)
+    scene.neighbor(3, 3)
 
     # group change every 40 pairs
     scene.align(0)
     for group in range(4, 10):
         for i in range(40):
-            scene.neighbor(group, {(i * 3 + group) % 8})
+            scene.neighbor(group, {(i * 3 + group) % LANES})
 
     def check(result):
         firsts = first_cycles(result)
-        require(result.first_group == 8 and firsts[0].slot % 4 == 0, "list does not start with group 1 in bank 0")
+        require(result.first_group == LANES and firsts[0].group == 1, "list does not start with group 1")
         for cycle in firsts[:3]:
-            banks = {model.bank_of(cycle.slot), model.bank_of(cycle.group * 8)}
+            banks = {model.bank_of(cycle.slot), model.bank_of(cycle.group * LANES)}
             banks |= {model.bank_of(s) for s in cycle.survivors}
-            require(banks == {0}, "entries of group %d leave bank 0" % cycle.group)
+            require(len(banks) == 1, "entries of group %d use banks %s" % (cycle.group, sorted(banks)))
         stretch = [c for c in result.cycles if c.group >= 4]
         require(all(len(c.survivors) == 1 for c in stretch), "stretch neighbor with several pairs")
         require(all(model.bank_of(a.slot) != model.bank_of(b.slot) for a, b in zip(stretch, stretch[1:])),
@@ -353,13 +378,14 @@ def r1_groups():
 @case("Groups of exactly one pair followed at once by the next GROUP, behind a long group, "
       "with a different home position in every group.")
 def short_groups():
+    full = LANES
     plan = (
-        (8, 5, 3, 7, 2, 8, 4),
-        ({7},), ({0},), ({3},), (5,), ({3},), (), ({2},), (8,), ({6},), ({1},), ({4},),
-        (8, 7, 6, 5, 4),
+        (full, 5, 3, full, 2, full, 4),
+        ({5},), ({0},), ({3},), (4,), ({3},), (), ({2},), (full,), ({4},), ({1},), ({4},),
+        (full, 5, 4, 3, 2),
         ({5},),
     )
-    scene = ClusterScene(lanes=8, groups=len(plan), seed=31)
+    scene = ClusterScene(groups=len(plan), seed=31)
     for group, counts in enumerate(plan):
         for lanes in counts:
             scene.neighbor(group, lanes)
@@ -377,7 +403,7 @@ def short_groups():
 
 @case("Bank conflicts: long runs of consecutive neighbors in one bank with one or two pairs each.")
 def conflicts():
-    scene = ClusterScene(lanes=8, groups=4, seed=41)
+    scene = ClusterScene(groups=4, seed=41)
     for i in range(30):
         for group in range(4):
             scene.neighbor(group, 1 + (i * 7 + group) % 3 // 2)
@@ -390,26 +416,26 @@ def conflicts():
     return scene.case(check)
 
 
-def plan_entries(scene, groups, target, last_group_extra=()):
+def plan_entries(scene, groups, target):
     """Neighbors for the groups so that the entries before END come to exactly target."""
+    full = scene.lanes
+    per_group = (target - len(groups) * (full + 2)) // (len(groups) * (full + 1))
     written = 0
     for group in groups:
-        written += 1
-        scene.neighbor(group, 8)
-        written += 9
-        per_group = (target - len(groups) * 10) // (len(groups) * 9)
+        scene.neighbor(group, full)
+        written += full + 2
         for _ in range(per_group):
-            scene.neighbor(group, 8)
-            written += 9
+            scene.neighbor(group, full)
+            written += full + 1
+
+    # A cycle writes at least two entries, so a remainder of full + 2 is split in halves.
     remaining = target - written
     group = groups[-1]
     while remaining > 0:
-        if remaining >= 9 and remaining != 10:
-            count = 8
-        elif remaining == 10:
-            count = 4
+        if remaining == full + 2:
+            count = full // 2
         else:
-            count = remaining - 1
+            count = min(full, remaining - 1)
         scene.neighbor(group, count)
         remaining -= count + 1
     require(remaining == 0, "entry plan does not add up")
@@ -417,7 +443,7 @@ def plan_entries(scene, groups, target, last_group_extra=()):
 
 @case("List filled to exactly 5120 entries with END in the last entry, without overflow.")
 def full():
-    scene = ClusterScene(lanes=8, groups=10, seed=51)
+    scene = ClusterScene(groups=10, seed=51)
     plan_entries(scene, list(range(10)), model.LIST_CAPACITY - 1)
 
     def check(result):
@@ -429,12 +455,12 @@ def full():
 @case("Overflow on a cycle that fits the list but leaves no room for END, with later survivors "
       "that would fit and are still counted.")
 def overflow():
-    scene = ClusterScene(lanes=8, groups=12, seed=61)
+    scene = ClusterScene(groups=12, seed=61)
     plan_entries(scene, list(range(10)), model.LIST_CAPACITY - 7)
     scene.neighbor(9, 6)
     scene.neighbor(9, 1)
     scene.neighbor(10, 2)
-    scene.neighbor(11, 8)
+    scene.neighbor(11, LANES)
 
     def check(result):
         require(result.overflow, "no overflow")
@@ -464,11 +490,12 @@ def empty():
     scene.add_imported((9000 + 1000, 9000 + 1000, 9000 + 1000))
     for i in range(29):
         scene.add_imported((40000 + 50 * i, 50000, 20000 + 30 * i))
+    require(len(scene.homes) < LANES, "empty HOME_COUNT not below LANES")
 
     def check(result):
         require(result.pair_count == 0 and result.list_length == 1, "list not empty")
 
-    return Case(8, scene.atoms(), 5, rcut_skin, threshold, check)
+    return Case(scene.atoms(), 5, rcut_skin, threshold, check)
 
 
 @case("Lane-test edge values through real positions: axis limit and sum threshold exactly met and "
@@ -490,15 +517,18 @@ def edges():
     for k in range(1, 6):
         scene.add_home(site(k), index=1000 + k)
 
-    # home pairs across groups, written (lane slot, broadcast slot)
-    low_first = (scene.add_home(near(6, (-300, 0, 0)), index=70), 9)
-    high_first = (8, scene.add_home(near(7, (0, 400, 0)), index=91))
-    scene.add_home(near(7, (0, -400, 0)), index=90)
-    scene.add_home(near(6, (300, 0, 0)), index=71)
+    # home pairs across groups 1 and 2, written (lane slot, broadcast slot)
     equal = (scene.add_home(near(8, (0, 0, 200)), index=4000), scene.add_home(near(8, (0, 0, -200)), index=4000))
+    low_lane = scene.add_home(near(6, (-300, 0, 0)), index=70)
+    high_broadcast = scene.add_home(near(7, (0, 400, 0)), index=91)
+    for k in (9, 10):
+        scene.add_home(site(k))
+    high_first = (scene.add_home(near(7, (0, -400, 0)), index=90), high_broadcast)
+    low_first = (low_lane, scene.add_home(near(6, (300, 0, 0)), index=71))
     home_count = len(scene.homes)
 
-    # slots 12 to 15 sit in the invalid lanes of group 1, each beside an imported atom
+    # the next four slots sit in the invalid lanes of the last group, each beside an imported atom
+    require(-home_count % LANES == 4, "last group does not have four invalid lanes")
     for k in range(4):
         scene.add_imported((40000 + 3000 * k, 50000, 30000))
     for k in range(4):
@@ -536,12 +566,14 @@ def edges():
         pairs = {(h, c.slot) for c in result.cycles for h in c.survivors}
         for home, slot, keep in designed:
             require(((home, slot) in pairs) == keep, "edge pair %d, %d not as designed" % (home, slot))
+        for pair in (low_first, high_first):
+            require(pair[0] // LANES != pair[1] // LANES, "home pair %d, %d within one group" % pair)
         require(low_first in pairs and low_first[::-1] not in pairs, "home pair with the lower index first")
         require(high_first in pairs and high_first[::-1] not in pairs, "home pair with the higher index first")
         require(equal not in pairs and equal[::-1] not in pairs, "equal indices paired")
         require(all(h < home_count for h, _ in pairs), "invalid lane paired")
 
-    return Case(8, scene.atoms(), home_count, rcut_skin, threshold, check)
+    return Case(scene.atoms(), home_count, rcut_skin, threshold, check)
 
 
 def random_case(seed, atom_count, home_count, spread, duplicates):
@@ -566,12 +598,13 @@ def random_case(seed, atom_count, home_count, spread, duplicates):
     def check(result):
         require(not result.overflow and result.pair_count > 0, "random case overflowed or is empty")
 
-    return Case(8, atoms, home_count, rcut_skin, threshold, check)
+    return Case(atoms, home_count, rcut_skin, threshold, check)
 
 
 @case("Random positions and configuration: odd ATOM_COUNT, HOME_COUNT not a multiple of LANES, "
       "THRESHOLD off the derived value, repeated atom indices.")
 def random_a():
+    require(45 % LANES != 0, "random_a HOME_COUNT is a multiple of LANES")
     return random_case(seed=101, atom_count=301, home_count=45, spread=24000, duplicates=20)
 
 
@@ -642,6 +675,10 @@ slot of the list's first group (0 for an empty list) and BUILD_CYCLES without th
 pipeline constant. ``atoms.hex`` holds the atom word of every slot, ``list.hex`` the
 list words from word 0 and ``pairs.hex`` the pairs in replay order, pair k on output
 lane k mod 4.
+
+Every case is made for LANES 6, the design's value, except those named with a lane count
+(``r2_pointer_l8``, ``r2_pointer_l10``), which are for trial builds at that count. The
+testbench reads LANES from the ID register and refuses a case made for another value.
 
 Unused entries of the last list word and the slot field of END are zero. After an
 overflow no END is written, so ``list.hex`` holds only the words completed before the

@@ -2,6 +2,7 @@
 
 from dataclasses import dataclass, field
 
+LANES = 6
 SLOTS = 1024
 BANKS = 4
 PAIR_LANES = 4
@@ -186,7 +187,7 @@ def build_cycles(atom_count, home_count, lanes):
     return min(lanes, home_count) + group_count(home_count, lanes) * atom_count
 
 
-def build(atoms, home_count, rcut_skin, threshold, lanes=8):
+def build(atoms, home_count, rcut_skin, threshold, lanes=LANES):
     """One BUILD over slots 0..len(atoms)-1.
 
     On an overflow the words hold only the completed words, because no END closes the list."""
@@ -368,7 +369,7 @@ class RegisterModel:
     finish within the write. BUILD_CYCLES reads back with the pipeline constant given here.
     Memory words never written read as None (unknown)."""
 
-    def __init__(self, lanes=8, pipeline_constant=0):
+    def __init__(self, lanes=LANES, pipeline_constant=0):
         self.lanes = lanes
         self.pipeline_constant = pipeline_constant
         self.banks = [None] * SLOTS

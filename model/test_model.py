@@ -171,7 +171,7 @@ def test_word_layout():
 
 
 def full_lane_atoms(neighbors, extra_groups=0):
-    """Eight home atoms with one index per group at one spot, then imported atoms that pass every lane."""
+    """Eight home atoms (LANES 8) with one index per group at one spot, then imported atoms that pass every lane."""
     atoms = []
     for group in range(1 + extra_groups):
         atoms += [at(1000 + 10000 * group, 1000, 1000, index=group)] * 8
@@ -182,7 +182,7 @@ def full_lane_atoms(neighbors, extra_groups=0):
 
 def test_pointer_at_nine_with_every_lane():
     atoms = full_lane_atoms([(0, 2), (1, 1)], extra_groups=1)
-    result = model.build(atoms, 16, R, T)
+    result = model.build(atoms, 16, R, T, lanes=8)
     firsts = [c for c in result.cycles if model.entry_tag(c.entries[0]) == GROUP]
     assert [(c.group, c.pointer, len(c.entries)) for c in firsts] == [(0, 0, 10), (1, 19, 10)]
     assert result.list_length == 30
@@ -191,12 +191,26 @@ def test_pointer_at_nine_with_every_lane():
     assert result.words[1:] == [model.pack_word(word1), model.pack_word(word2)]
 
 
+def test_pointer_at_nine_with_six_lanes():
+    atoms = [at(1000, 1000, 1000, index=0)] * 3 + [at(2000, 1000, 1000, index=0)] * 3
+    atoms += [at(21000, 1000, 1000, index=1)] * 6
+    atoms += [at(1500, 1000, 1000)] * 2 + [at(-500, 1000, 1000), at(21000, 1000, 1000)]
+    result = model.build(atoms, 12, R, T)
+    firsts = [c for c in result.cycles if model.entry_tag(c.entries[0]) == GROUP]
+    assert [(c.group, c.pointer, len(c.entries)) for c in firsts] == [(0, 0, 8), (1, 19, 8)]
+    assert result.list_length == 28
+    word1 = [entry(HOME, lane) for lane in range(1, 6)] + [entry(NEIGHBOR, 14)] \
+        + [entry(HOME, lane) for lane in range(3)] + [entry(GROUP, 6)]
+    word2 = [entry(NEIGHBOR, 15)] + [entry(HOME, 6 + lane) for lane in range(6)] + [entry(END, 0)]
+    assert result.words[1:] == [model.pack_word(word1), model.pack_word(word2)]
+
+
 def edge_of_list_atoms(last_lanes):
     """568 neighbors on every lane, then one on the last_lanes highest lanes, with RCUT_SKIN 35."""
     atoms = [at(1000 + 10 * lane, 1000, 1000, index=7) for lane in range(8)]
     atoms += [at(1035, 1000, 1000)] * 568
     atoms.append(at(1035 + 10 * (8 - last_lanes), 1000, 1000))
-    return model.build(atoms, 8, 35, 0xFFFFFF)
+    return model.build(atoms, 8, 35, 0xFFFFFF, lanes=8)
 
 
 def test_list_exactly_full():
@@ -221,10 +235,11 @@ def test_partial_group_lanes():
     atoms = [at(5000 * slot, 0, 0, index=slot) for slot in range(10)]
     atoms.append(at(5000 * 8 + 1, 0, 0))
     atoms.append(at(5000 * 9 + 1, 0, 0))
-    result = model.build(atoms, 9, R, T)
-    assert [(c.group, c.slot, c.survivors) for c in result.cycles] == [(1, 10, [8])]
-    assert result.build_cycles == 8 + 2 * 12
-    assert model.build(atoms, 3, R, T).build_cycles == 3 + 12
+    for lanes in (6, 8):
+        result = model.build(atoms, 9, R, T, lanes)
+        assert [(c.group, c.slot, c.survivors) for c in result.cycles] == [(1, 10, [8])]
+        assert result.build_cycles == lanes + 2 * 12
+        assert model.build(atoms, 3, R, T, lanes).build_cycles == 3 + 12
 
 
 # Registers

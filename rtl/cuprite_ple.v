@@ -2,7 +2,7 @@
 `default_nettype none
 
 module cuprite_ple #(
-  parameter LANES = 8
+  parameter LANES = 6
 ) (
   input  wire         clk,
   input  wire         cfg_clk,
