@@ -4,6 +4,8 @@
 // position from its bank with the home position from its set in the crossbar register. The
 // output register beside the pins drives the pair port, and a four-entry skid buffer behind it
 // takes the pairs still in flight when a lane stalls, which the issue credits keep within bounds.
+// A reuse register holds the neighbor of the last pair in list order, so a pair whose neighbor
+// continues from the cycle before gets its position without a bank read.
 `default_nettype none
 
 module ple_gather #(
@@ -50,8 +52,15 @@ module ple_gather #(
   reg  [4*SKID*120-1:0] skid_data;
   reg  [11:0]           skid_count;
 
+  // reuse register
+  reg  [1:0]            last_lane;
+  reg                   reuse_valid;
+  reg  [9:0]            reuse_slot;
+  reg  [47:0]           reuse_position;
+
   wire                  gated_clk;
   wire                  activity;
+  wire                  empty;
 
   always @(posedge clk) begin
     if (reset)
@@ -71,16 +80,21 @@ module ple_gather #(
   reg  [479:0]          cross_next;
   reg  [47:0]           neighbor_position;
   reg  [47:0]           home_position;
+  reg  [3:0]            reuse_hit;
 
+  // A pair takes the register whenever its neighbor slot matches. Banks are not written during a
+  // replay and the register is dropped once the pipeline empties, so a match is always current,
+  // also for a pair whose neighbor was fetched again.
   always @* begin : crossbar
     integer m;
     integer b;
     integer s;
     integer l;
     for (m = 0; m < 4; m = m + 1) begin
-      neighbor_position = 48'd0;
+      reuse_hit[m] = reuse_valid & (fetch_neighbor_slot[10*m +: 10] == reuse_slot);
+      neighbor_position = {48{reuse_hit[m]}} & reuse_position;
       for (b = 0; b < 4; b = b + 1) begin
-        if (fetch_neighbor_slot[10*m +: 2] == b[1:0])
+        if (~reuse_hit[m] && fetch_neighbor_slot[10*m +: 2] == b[1:0])
           neighbor_position = neighbor_position | bank_rdata[64*b +: 48];
       end
       home_position = 48'd0;
@@ -95,9 +109,36 @@ module ple_gather #(
     end
   end
 
+  // Last pair of the cycle. The valid lanes of a cycle follow each other from the lane after the
+  // last pair of the cycle before, so only a cycle of four needs the stored last lane.
+  reg  [3:1]            run_end;
+  reg  [1:0]            last;
+  reg  [9:0]            last_slot;
+  reg                   last_hit;
+  reg  [47:0]           last_position;
+
+  always @* begin : last_pair
+    integer m;
+    integer b;
+    for (m = 1; m < 4; m = m + 1)
+      run_end[m] = fetch_valid[m] & ~fetch_valid[(m + 1) % 4];
+    if (&fetch_valid)
+      last = last_lane;
+    else
+      last = {run_end[2] | run_end[3], run_end[1] | run_end[3]};
+    last_slot = fetch_neighbor_slot[10*last +: 10];
+    last_hit = reuse_hit[last];
+    last_position = {48{last_hit}} & reuse_position;
+    for (b = 0; b < 4; b = b + 1) begin
+      if (~last_hit && last_slot[1:0] == b[1:0])
+        last_position = last_position | bank_rdata[64*b +: 48];
+    end
+  end
+
   // The output pipelines run on a gated clock that reset also opens, so a stalled lane is
   // cleared by reset like the rest.
   assign activity = (|fetch_valid) | (|cross_valid) | (|out_valid) | (|skid_count);
+  assign empty = ~activity & ~|issue_valid;
 
   ple_clock_gate output_gate (
     .clk         (clk),
@@ -111,6 +152,25 @@ module ple_gather #(
       cross_valid <= 4'd0;
     else
       cross_valid <= fetch_valid;
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      last_lane <= 2'd3;
+      reuse_valid <= 1'b0;
+    end else if (|fetch_valid) begin
+      last_lane <= last;
+      reuse_valid <= 1'b1;
+    end else if (empty) begin
+      reuse_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge gated_clk) begin
+    if (|fetch_valid) begin
+      reuse_slot <= last_slot;
+      reuse_position <= last_position;
+    end
   end
 
   always @(posedge gated_clk) begin : cross_load

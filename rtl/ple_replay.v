@@ -4,6 +4,8 @@
 // cycle into pair records (neighbor slot, home slot, home set) that it deals to four pair queues,
 // pair k of the replay to queue k mod 4. Each cycle the issue takes up to four records in list
 // order, one fetch per bank, and a home-group load takes the banks that the fetches leave free.
+// Records that continue the neighbor of the last pair issued before them take its position from
+// a register in ple_gather and need no fetch.
 // Home positions are held in two sets of LANES registers, and a pair picks its home position up
 // two cycles after issue, so a set is reloaded only once no waiting pair belongs to its old group.
 `default_nettype none
@@ -89,6 +91,12 @@ module ple_replay #(
   reg  [1:0]            set_valid;
   reg  [19:0]           set_group;
   reg  [3:0]            accept_seen;
+
+  // neighbor reuse
+  reg                   reuse_ready;
+  reg                   reuse_allowed;
+  reg                   gather_aligned;
+  reg                   pairs_held;
 
   // home-group load
   reg                   load_active;
@@ -330,7 +338,10 @@ module ple_replay #(
       candidate_first = queue_data[lane_index*DEPTH*RECORD+15];
       candidate_set = queue_data[lane_index*DEPTH*RECORD+14];
       candidate_bank = queue_data[lane_index*DEPTH*RECORD +: 2];
-      leader[i] = (i == 0) | candidate_first;
+      if (i == 0)
+        leader[i] = candidate_first | ~reuse_allowed;
+      else
+        leader[i] = candidate_first;
       conflict = 1'b0;
       for (k = 0; k < i; k = k + 1) begin
         if (leader[k] && head_record[k*RECORD +: 2] == candidate_bank)
@@ -576,6 +587,40 @@ module ple_replay #(
       for (m = 0; m < 4; m = m + 1)
         outstanding[3*m +: 3] <= outstanding[3*m +: 3] + {2'd0, pop[m]} - {2'd0, pair_accept[m]};
       issue_valid <= pop;
+    end
+  end
+
+  // Reuse state. The gather takes the last lane of a cycle from its valid pattern and, for a
+  // cycle of four, keeps the last lane of the cycle before. A replay restarts at lane 0 without
+  // telling the gather, so after a replay that ended off lane 0 we fetch again until a shorter
+  // cycle realigns it.
+  //
+  // The gather also drops its register once it holds no pair, which is exactly when no pair is
+  // outstanding. So reuse_allowed is reuse_ready and some pair outstanding, registered here to
+  // keep the counter compare out of the issue.
+  always @* begin : held_pairs
+    integer m;
+    pairs_held = 1'b0;
+    for (m = 0; m < 4; m = m + 1)
+      pairs_held = pairs_held | (outstanding[3*m +: 3] > {2'd0, pair_accept[m]});
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reuse_ready <= 1'b0;
+      reuse_allowed <= 1'b0;
+      gather_aligned <= 1'b1;
+    end else if (replay_start) begin
+      reuse_ready <= 1'b0;
+      reuse_allowed <= 1'b0;
+      gather_aligned <= gather_aligned & (issue_pointer == 2'd0);
+    end else if (issued[0]) begin
+      reuse_ready <= ~issued[3] | gather_aligned;
+      reuse_allowed <= ~issued[3] | gather_aligned;
+      if (~issued[3])
+        gather_aligned <= 1'b1;
+    end else begin
+      reuse_allowed <= reuse_ready & pairs_held;
     end
   end
 
