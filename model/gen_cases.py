@@ -576,6 +576,142 @@ def edges():
     return Case(scene.atoms(), home_count, rcut_skin, threshold, check)
 
 
+# Boundary pairs of the sum test, one home atom on each site of a 16384-unit grid
+SQUARES_THRESHOLD = 6000001
+SQUARES_PATTERNS = (2047, 1365, 682, 1023, 1024, 1706, 341, 1877, 1638, 409, 1229, 818)
+SQUARES_PER_AXIS = 4
+
+
+def two_squares(total, rng, limit):
+    """(p, q) with p * p + q * q == total and both at most limit, or None."""
+    if total < 0:
+        return None
+    start = rng.randrange(limit + 1)
+    for step in range(limit + 1):
+        p = (start + step) % (limit + 1)
+        rest = total - p * p
+        if rest < 0:
+            continue
+        q = math.isqrt(rest)
+        if q * q == rest and q <= limit:
+            return p, q
+    return None
+
+
+@case("Sum test met exactly and missed by one in every lane and on every axis, with square roots "
+      "of many bit patterns up to 2047 at RCUT_SKIN 8191.")
+def squares():
+    rcut_skin = 8191
+    threshold = SQUARES_THRESHOLD
+    limit = rcut_skin >> 2
+    scene = Scene(seed=93)
+    rng = scene.rng
+    homes = 2 * LANES
+    require(homes <= 16, "squares needs one grid site per home atom")
+    for k in range(homes):
+        scene.add_home((8192 + 16384 * (k % 4), 8192 + 16384 * (k // 4), 40000))
+
+    # per home and axis: two fixed patterns, then random roots, each at T and at T + 1
+    partners = []
+    for home in range(homes):
+        for axis in range(3):
+            start = (3 * home + axis) * 2
+            candidates = [SQUARES_PATTERNS[(start + j) % len(SQUARES_PATTERNS)] for j in range(2)]
+            candidates += [rng.randrange(limit + 1) for _ in range(200)]
+            placed = 0
+            for root in candidates:
+                others = [two_squares(threshold + extra - root * root, rng, limit) for extra in (0, 1)]
+                if None in others:
+                    continue
+                for extra, (p, q) in zip((0, 1), others):
+                    roots = [p, q]
+                    roots.insert(axis, root)
+                    delta = tuple(rng.choice((-1, 1)) * (4 * r + rng.randrange(4)) for r in roots)
+                    partners.append((home, delta, extra == 0))
+                placed += 1
+                if placed == SQUARES_PER_AXIS:
+                    break
+            require(placed == SQUARES_PER_AXIS, "too few roots for home %d axis %d" % (home, axis))
+    rng.shuffle(partners)
+
+    designed = []
+    for home, delta, keep in partners:
+        base = scene.homes[home][0]
+        slot = scene.add_imported(tuple(base[axis] + delta[axis] for axis in range(3)))
+        designed.append((home, slot, keep))
+
+    def check(result):
+        pairs = {(h, c.slot) for c in result.cycles for h in c.survivors}
+        wanted = {(home, slot) for home, slot, keep in designed if keep}
+        require(pairs == wanted, "squares pairs not as designed")
+
+    return Case(scene.atoms(), homes, rcut_skin, threshold, check)
+
+
+@case("A single atom, which is also the only home atom, so the list holds only END.")
+def single():
+    scene = Scene(seed=97)
+    scene.add_home((20000, 30000, 40000))
+
+    def check(result):
+        require(result.list_length == 1 and result.pair_count == 0, "single list not empty")
+
+    return Case(scene.atoms(), 1, 2000, model.threshold_for(2000), check)
+
+
+# Moves every position by the same amount, so every difference and the list stay as they are.
+REUSE_SHIFT = (0x3A5C, 0x91E7, 0x4D2B)
+
+
+def reuse_case(shift):
+    """Two home groups on the twelve vertices of one icosahedron with an atom at its center.
+
+    The center atom passes every lane of both groups and is the first imported slot, so it is
+    the list's first neighbor and its last. Further atoms sit outside single vertices of group 0."""
+    rcut_skin = 2000
+    threshold = model.threshold_for(rcut_skin)
+    radius = 0.97 * rcut_skin
+    center = (30000, 42000, 12000)
+    vertices = icosahedron()
+    require(2 * LANES <= len(vertices), "reuse needs two groups on the icosahedron")
+    scene = Scene(seed=95)
+    rng = scene.rng
+    for vertex in vertices[:2 * LANES]:
+        scene.add_home(tuple(center[k] + radius * vertex[k] for k in range(3)))
+    middle = scene.add_imported(center)
+    for i in range(30):
+        vertex = vertices[(i * 5) % LANES]
+        scale = radius * rng.uniform(1.2, 1.35)
+        scene.add_imported(tuple(center[k] + scale * vertex[k] + rng.uniform(-60, 60) for k in range(3)))
+    atoms = [model.atom_word(model.atom_index(word),
+                             *((axis + move) & model.MASK16 for axis, move in zip(model.atom_axes(word), shift)))
+             for word in scene.atoms()]
+    home_count = len(scene.homes)
+
+    def check(result):
+        neighbors = [model.entry_slot(e) for e in result.entries if model.entry_tag(e) == model.NEIGHBOR]
+        require(neighbors[0] == middle and neighbors[-1] == middle, "center atom not first and last neighbor")
+        require(len(result.cycles) > 10 and result.first_group == 0, "reuse list too short")
+        if any(shift):
+            still = reuse_case((0, 0, 0))
+            require(model.build(still.atoms, home_count, rcut_skin, threshold).words == result.words,
+                    "moved positions change the list")
+
+    return Case(atoms, home_count, rcut_skin, threshold, check)
+
+
+@case("Neighbor register across replays: the list's first neighbor is also its last, and it "
+      "spans two issue cycles in each group.")
+def reuse():
+    return reuse_case((0, 0, 0))
+
+
+@case("reuse with every position moved by the same amount, so the list is the same and only the "
+      "positions in the pairs change.")
+def reuse_moved():
+    return reuse_case(REUSE_SHIFT)
+
+
 def random_case(seed, atom_count, home_count, spread, duplicates):
     rng = random.Random(seed)
     scene = Scene(seed)

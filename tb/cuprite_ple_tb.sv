@@ -326,6 +326,23 @@ module cuprite_ple_tb;
     cfg_reset_seen = !cfg_rst_n;
   end
 
+  // Edges still inside the cfg_clk reset, which ends at the second cfg_clk edge after cfg_rst_n
+  // rises. Nonblocking, so that a process woken by the same edge sees the count before it.
+  int cfg_reset_edges = 2;
+
+  always @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n)
+      cfg_reset_edges <= 2;
+    else if (cfg_reset_edges > 0)
+      cfg_reset_edges <= cfg_reset_edges - 1;
+  end
+
+  // reg_ack rises a fixed number of cfg_clk edges after C, unless a reset falls in between.
+  int ack_edges = -1;
+  bit access_reset = 1'b0;
+
+  always @(negedge rst_n or negedge cfg_rst_n) access_reset = 1'b1;
+
   // Register access, four-phase. One process owns the port and the tasks hand it their accesses,
   // which keeps the handshake code in one place in the generated model.
   bit access_busy = 1'b0;
@@ -344,10 +361,12 @@ module cuprite_ple_tb;
       reg_addr = access_addr;
       reg_wdata = access_wdata;
 
-      @(posedge cfg_clk);
+      // A request raised in the cfg_clk reset is taken at the first edge after it.
+      do @(posedge cfg_clk); while (cfg_reset_edges != 0);
       last_c_edges = clk_edges;
       if (access_write && access_addr == ADDR_COMMAND)
         command_c_edges = clk_edges;
+      access_reset = !rst_n;
       waited = 0;
       while (!reg_ack && waited < REG_TIMEOUT_CYCLES) begin
         @(posedge cfg_clk);
@@ -355,6 +374,11 @@ module cuprite_ple_tb;
       end
       if (!reg_ack)
         fail($sformatf("no reg_ack for %s of 0x%04h", access_write ? "write" : "read", access_addr));
+      else if (!access_reset && ack_edges < 0)
+        ack_edges = waited;
+      else if (!access_reset && waited != ack_edges)
+        fail($sformatf("reg_ack for the access to 0x%04h rose %0d cfg_clk edges after C, the first access took %0d",
+                       access_addr, waited, ack_edges));
       access_rdata = reg_rdata;
 
       // Address and data are free once the request falls.
@@ -926,6 +950,23 @@ module cuprite_ple_tb;
     ready_mode[2] = READY_RANDOM;
     ready_percent[2] = 40;
     replay_case("short_groups replay with pair2 slow");
+
+    // Home sets reloaded while the old group's pairs wait behind a slow lane
+    set_ready_all(READY_ALWAYS, 100);
+    ready_mode[1] = READY_RANDOM;
+    ready_percent[1] = 10;
+    run_case("r1_groups", 1'b0, 0, 1'b0);
+    set_ready_all(READY_ALWAYS, 100);
+
+    // The first neighbor of reuse_moved is the last one of the reuse replay before it, at a new
+    // position, so a neighbor held over from the earlier replay shows in the first pair.
+    run_case("reuse", 1'b0, 0, 1'b1);
+    load_case("reuse_moved");
+    configure_case();
+    fill_case(1'b0, 0);
+    build_case();
+    compare_list(1'b1);
+    replay_case("reuse_moved after a replay of reuse");
   endtask
 
   // R4: rst_n alone mid-fill and mid-replay
@@ -997,8 +1038,43 @@ module cuprite_ple_tb;
     compare_list(1'b1);
     replay_case("random_a replay after rst_n mid-replay");
 
+    // Mid-build, around the first two sweep starts and inside the sweeps
+    load_case("edges");
+    configure_case();
+    fill_case(1'b0, 0);
+    for (int i = 0; i < 13; i++) begin
+      reset_in_build(build_reset_offsets[i], 3 + i % 3);
+      reg_expect(ADDR_STATUS, 32'h0, $sformatf("STATUS after rst_n %0d cycles into a build", build_reset_offsets[i]));
+      if (i == 0)
+        expect_refused(ADDR_COMMAND, COMMAND_REPLAY, "REPLAY after rst_n mid-build");
+      configure_case();
+      build_case();
+      compare_list(1'b1);
+    end
+    replay_case("edges after rst_n mid-build");
+
     // R5 in a long build
     run_case("workload", 1'b0, 0, 1'b0);
+  endtask
+
+  // Pulls rst_n the given number of cycles after the serving edge of a BUILD command.
+  int build_reset_offsets [0:12] = '{2, 5, 6, 7, 8, 9, 10, 11, 47, 48, 50, 91, 136};
+
+  task automatic reset_in_build(input int offset, input int cycles);
+    command_c_edges = -1;
+    fork
+      reg_write_word(ADDR_COMMAND, COMMAND_BUILD);
+      begin
+        wait (command_c_edges >= 0);
+        @(negedge clk);
+        while (clk_edges < command_c_edges + 3 + offset)
+          @(negedge clk);
+        rst_n = 1'b0;
+        repeat (cycles) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
   endtask
 
   // rst_n alone across one register transfer
@@ -1335,6 +1411,8 @@ module cuprite_ple_tb;
     set_ready_all(READY_RANDOM, 80);
     replay_case("full with every lane at 80%");
     set_ready_all(READY_ALWAYS, 100);
+    run_case("squares", 1'b0, 0, 1'b1);
+    run_case("single", 1'b1, 0, 1'b1);
   endtask
 
   task automatic test_random();
