@@ -1,0 +1,89 @@
+# Cuprite-PLE build
+
+LANES ?= 6
+NUM_CORES ?= 8
+FLOW_DIR ?= build/flow
+FLOW_VARIANT = lanes$(LANES)
+RESULTS = $(FLOW_DIR)/results/asap7/cuprite_ple/$(FLOW_VARIANT)
+REPORTS = $(FLOW_DIR)/reports/asap7/cuprite_ple/$(FLOW_VARIANT)
+
+# The platform assigns DONT_USE_CELLS itself, so the list goes on the command
+# line. Flops without a scan twin are barred, and so are the RVT cells that
+# are loaded only for the SDC's port drivers. DFFASRHQNx1 stays allowed,
+# because the two reset synchronizers need its asynchronous set; their four
+# flops are the only ones left off the scan chains.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_R
+
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_DIR)) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	LANES=$(LANES) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+# run one of our stage scripts in the flow's environment
+stage = $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
+
+.PHONY: synth floorplan place repair bitslice-report report-shift ci ci-flow check-floorplan image clean-flow
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_6_pdn.odb
+place: $(RESULTS)/3_2_global_place.odb
+repair: $(RESULTS)/3_3_repair.odb bitslice-report
+
+# CI: through global placement, then the floorplan and scan check
+ci-flow: place check-floorplan
+
+# the test command: model, function checks, flow to placement, early sign-off
+ci:
+	bash scripts/ci.sh
+
+# synthesis
+$(RESULTS)/1_synth.odb: $(wildcard rtl/*.v) flow/config.mk constraints/func.sdc
+	$(ORFS) synth
+
+# floorplan
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/load.tcl
+	$(call stage,floorplan,2_1_floorplan)
+
+$(RESULTS)/2_2_scan.odb: $(RESULTS)/2_1_floorplan.odb flow/scan.tcl
+	$(call stage,scan,2_2_scan)
+
+$(RESULTS)/2_3_macros.odb: $(RESULTS)/2_2_scan.odb flow/macros.tcl
+	$(call stage,macros,2_3_macros)
+
+$(RESULTS)/2_4_pins.odb: $(RESULTS)/2_3_macros.odb flow/pins.tcl
+	$(call stage,pins,2_4_pins)
+
+$(RESULTS)/2_5_taps.odb: $(RESULTS)/2_4_pins.odb flow/taps.tcl
+	$(call stage,taps,2_5_taps)
+
+$(RESULTS)/2_6_pdn.odb: $(RESULTS)/2_5_taps.odb flow/pdn.tcl
+	$(call stage,pdn,2_6_pdn)
+
+# placement
+$(RESULTS)/3_1_bitslice.odb: $(RESULTS)/2_6_pdn.odb flow/bitslice.tcl
+	$(call stage,bitslice,3_1_bitslice)
+
+$(RESULTS)/3_2_global_place.odb: $(RESULTS)/3_1_bitslice.odb flow/global_place.tcl
+	$(call stage,global_place,3_2_global_place)
+
+$(RESULTS)/3_3_repair.odb: $(RESULTS)/3_2_global_place.odb flow/repair.tcl
+	$(call stage,repair,3_3_repair)
+
+# checks and pictures
+bitslice-report: $(RESULTS)/3_3_repair.odb
+	BITSLICE_REPORT_ODB=$(abspath $<) $(call stage,bitslice,bitslice_report)
+
+check-floorplan: $(RESULTS)/3_2_global_place.odb
+	CHECK_ODB=$(abspath $<) $(ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan
+
+report-shift: $(RESULTS)/3_3_repair.odb
+	MODE_SDC=$(abspath constraints/shift.sdc) $(call stage,report_mode,report_shift)
+
+image: $(RESULTS)/3_3_repair.odb
+	IMAGE_ODB=$(abspath $<) IMAGE_PNG=$(abspath $(REPORTS)/placement.png) $(call stage,image,image)
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*/asap7/cuprite_ple/$(FLOW_VARIANT)
