@@ -1,10 +1,13 @@
 include = "signoff/cuprite_ple.limits.toml"
 design = "design.json"
 
+[vars]
+lanes = "6"
+
 [files]
-synth = "build/cuprite_ple/results/1_synth.v"
-odb = "build/cuprite_ple/results/6_final.odb"
-gds = "build/cuprite_ple/results/6_final.gds"
+synth = "build/flow/results/asap7/cuprite_ple/lanes$lanes/1_2_yosys.v"
+odb = "build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb"
+gds = "build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,3 +28,23 @@ scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters its domain through ple_reset_sync"
+
+# Functional ports in scan shift: the tester holds them, and they get the scan
+# ports' budget of 30% of the shift period each way.
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "pair*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]

@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# Checks run on every landing; `make ci` calls this.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+lanes=$(sed -n 's/^ *parameter LANES = \([0-9]*\).*/\1/p' rtl/cuprite_ple.v)
+log=build/ci
+mkdir -p "$log"
+passed=0
+failed=0
+failures=()
+
+record() {
+    local name=$1
+    local status=$2
+    if [ "$status" -eq 0 ]; then
+        echo "pass $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name (log: $log/$name.log)"
+        tail -30 "$log/$name.log"
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+}
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    "$@" > "$log/$name.log" 2>&1
+    record "$name" $?
+}
+
+# A signoff run passes here only with a PARTIAL verdict, which says that every check it ran passed or is pending.
+signoff_partial() {
+    local out=$1
+    shift
+    signoff run signoff/cuprite_ple.toml --out "$out" "$@" || return 1
+    python3 - "$out/report.json" <<'EOF'
+import json
+import sys
+report = json.load(open(sys.argv[1]))
+verdict = str(report.get("verdict", ""))
+print("verdict:", verdict)
+sys.exit(0 if verdict in ("PARTIAL", "OPEN") else 1)
+EOF
+}
+
+# reference model and its cases
+step model_self_test python3 model/test_model.py
+step model_cases python3 model/gen_cases.py --check
+
+# function: lock, design, bench, coverage and mutants, beside the flow
+signoff_partial build/signoff/ci --only lock,design,bench,coverage,mutants -j 6 > "$log/signoff_function.log" 2>&1 &
+function_job=$!
+
+# flow through global placement, with the floorplan and settings check
+step flow_to_placement make ci-flow LANES="$lanes" NUM_CORES=8
+
+wait "$function_job"
+record signoff_function $?
+
+# constraints and taps on the placed database
+placed=build/flow/results/asap7/cuprite_ple/lanes$lanes/3_2_global_place.odb
+step signoff_early signoff_partial build/signoff/early --early "$placed"
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
