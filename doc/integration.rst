@@ -6,8 +6,8 @@ Cuprite-PLE is a flat hard macro in ASAP7 that builds and replays the pair list
 for one force-pipeline cluster. The chip places sixteen copies, each abutting
 its force-pipeline cluster on its east edge, where the four pair lanes leave.
 Fill and control come in on the west edge from the memory fabric and the host.
-The ports and registers are specified in ``interface.rst`` and the floorplan in
-``plan.rst``.
+The ports and registers are specified in the interface specification and the
+floorplan in the plan.
 
 
 Views
@@ -25,7 +25,7 @@ The repository's Makefile builds every view from its own checkout.
      - Layout of the block. The SRAM macros appear as their abstract, since
        the kit has no layout for them.
    * - LEF
-     - Outline, signal pins on M4 and M6, supply pins on M9 and routing
+     - Outline, signal pins on M4, supply pins on M9 and routing
        obstructions.
    * - Liberty, SS and FF
      - Timing models of the block at the slow and fast corners.
@@ -42,7 +42,7 @@ Pins and placement
 
 The pair lanes 0 to 3 sit on the east edge from north to south, 122 pins each in
 a band of about 31 um. The fill port, register port, clocks, resets and scan
-ports sit on the west edge. Signal pins are on M4 and M6. The block routes its
+ports sit on the west edge. Signal pins are on M4. The block routes its
 signals on M2 to M7 and its power on M8 and M9, so chip signals do not cross
 it. A copy is never mirrored east to west, because its pair pins have to face
 its cluster.
@@ -104,7 +104,8 @@ Resets
 ``rst_n`` resets the clk domain and ``cfg_rst_n`` the cfg_clk domain. Both are
 active low and asynchronous, and each enters its domain through a two-flop
 reset synchronizer with asynchronous assertion and synchronous release. They can
-be asserted on their own, with the outcomes given in ``interface.rst``. At power
+be asserted on their own, with the outcomes given in the interface
+specification. At power
 on, both must be held low together for at least 40 ns, with ``reg_req`` low and
 both clocks running, so that the handshake flops without a reset settle.
 

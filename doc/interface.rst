@@ -13,8 +13,8 @@ comes first, then resets and the cases where two requests meet.
 Ports
 =====
 
-The module has one parameter, ``LANES``, the number of filter lanes. It is 8 in
-the planned block and accepted from 6 to 10.
+The module has one parameter, ``LANES``, the number of filter lanes. The block
+is built with ``LANES`` = 6, and the RTL accepts 6 to 10.
 
 .. list-table::
    :header-rows: 1
@@ -226,7 +226,7 @@ ignored on a write and read as 0.
      - RO
      - constant
      - [7:0] ``LANES``, [11:8] pair lanes (4), [15:12] position banks (4).
-       Reads 0x00004408 at ``LANES`` = 8.
+       Reads 0x00004406 at ``LANES`` = 6.
    * - 0x0004
      - ``COMMAND``
      - WO
@@ -394,10 +394,8 @@ unknown value. With G = ceil(``HOME_COUNT``/``LANES``) groups the build spends
 
     ``BUILD_CYCLES`` = min(``LANES``, ``HOME_COUNT``) + G x ``ATOM_COUNT`` + D
 
-cycles in the BUILD state, where D is a pipeline constant that is the same for
+cycles in the BUILD state, where D = 9 is a pipeline constant, the same for
 every build, overflowed or not.
-
-The pipeline constant is D = 9.
 
 At the return to IDLE ``LIST_VALID`` is 1 unless ``OVERFLOW`` is set, and
 ``LIST_LENGTH`` and ``PAIR_COUNT`` hold their final values.
@@ -467,7 +465,7 @@ not specified.
 Example
 -------
 
-Take ``LANES`` = 8, ``ATOM_COUNT`` = 4 and ``HOME_COUNT`` = 3, with atom index
+Take ``LANES`` = 6, ``ATOM_COUNT`` = 4 and ``HOME_COUNT`` = 3, with atom index
 10 + s in slot s. Suppose that the atoms of slots 0 and 1, 0 and 3, and 2 and 3
 are in range and no other two are. Slots 0 and 1 are both home atoms, so they
 are tested twice, as home 0 against broadcast 1 and as home 1 against broadcast
@@ -479,7 +477,7 @@ NEIGHBOR(1), HOME(0), NEIGHBOR(3), HOME(0), HOME(2), END, which is one word:
    07000000000c00002000403000401800
 
 ``LIST_LENGTH`` is 7, ``PAIR_COUNT`` is 3 and ``BUILD_CYCLES`` is
-3 + 1 x 4 + D. The replay sends (home 0, neighbor 1) on lane 0,
+3 + 1 x 4 + D, which is 16. The replay sends (home 0, neighbor 1) on lane 0,
 (home 0, neighbor 3) on lane 1 and (home 2, neighbor 3) on lane 2.
 
 
@@ -493,36 +491,31 @@ the banks hold. Pairs are numbered k = 0, 1, 2 and so on in list order, and pair
 k leaves on lane k mod 4. Lane j therefore carries pairs j, j+4, j+8 and so on,
 in that order. The timing between lanes is free, and a pair can be offered on
 its lane before an earlier pair on another lane has been taken. No pattern of
-``pairK_ready`` loses, repeats or reorders a pair on its lane. A lane that stays
-stalled stops the replay once its skid buffer is full. ``REPLAY_PAIRS`` counts
-the transfers.
+``pairK_ready`` loses, repeats or reorders a pair on its lane. ``REPLAY_PAIRS``
+counts the transfers.
 
-The replay keeps two sets of home positions. A GROUP entry loads its group into
-the idle set, and the sets swap with that group's first pair. The unpack holds
-at a GROUP entry until the previous group's first pair has made its swap and no
-pair still in flight needs the set that is to be loaded. This matters for a
-short group. If set 0 holds group A whose last pairs are still in flight, and
-the list continues with GROUP(B), NEIGHBOR, HOME, GROUP(C), then C must wait
-until A's pairs have taken their home positions. The hold costs cycles only.
-Every pair carries the home position of its own group.
+A lane holds at most five pairs between issue and transfer, one at the port and
+four inside. A lane that stays stalled therefore holds up the replay once five
+of its pairs wait, and the other lanes then send only the pairs that come
+before the stalled lane's next pair in list order.
 
-Each NEIGHBOR entry fetches one position from bank ``slot[1:0]``. Up to four
-fetches issue a cycle, one per bank, and a group's home loads take the banks
-ahead of neighbor fetches. When two fetches need the same bank, the later one
-in list order waits a cycle. Conflicts change the timing only, and not the
-order or the content of the pairs.
+Inside, the replay keeps two sets of home positions and reuses a neighbor
+position across issue cycles. Bank conflicts, home-set loads and neighbor reuse
+change the timing only, and not the order or the content of the pairs. Every
+pair carries the home position of its own group, also when groups of a single
+pair follow each other while a lane is stalled, and the neighbor position that
+the banks hold, also in the first pairs of a replay after a FILL.
 
 
 Replay latency
 --------------
 
-Let E3 be the serving edge of the REPLAY write and A = E3+1, the edge at which
-the list buffers take the first read address. The replay latency is the number
-of clk cycles from A to the first clk edge at which ``pair0_valid`` is high,
-which is the first edge at which the first pair can be transferred. It is at
-most 6. The figure is measured on the first pair of a replay and on the first
-pair of a second replay that starts after an idle gap, and the larger of the two
-counts.
+Let E3 be the serving edge of the REPLAY write and A = E3+1, the edge that
+registers the first list read address. The replay latency is the number of clk
+cycles from A to the edge after which ``pair0_valid`` is high with the first
+pair, which can then be transferred at the next edge. It is at most 6. The
+figure is measured on the first pair of a replay and on the first pair of a
+second replay that starts after an idle gap, and the larger of the two counts.
 
 
 Register handshake
@@ -546,12 +539,15 @@ testbench.
   at E3, and a command changes the state at E3. A read returns the value that
   the register held in the cycle before E3.
 * F1, F2 and F3 are the first three ``cfg_clk`` rising edges strictly after E3.
-  ``reg_ack`` rises at F2 or F3, with the same choice for every access, and
-  ``reg_rdata`` is valid from that edge.
+  The served flag passes two synchronizer flops at F1 and F2, and ``reg_ack``
+  rises at F3 with ``reg_rdata`` valid from that edge. In mode ``func`` E3
+  comes less than one ``cfg_clk`` period after C, so F1 is the first
+  ``cfg_clk`` edge after C and ``reg_ack`` rises at the third ``cfg_clk`` edge
+  after C on every access.
 * C' is the first ``cfg_clk`` edge at which the level samples ``reg_req`` low,
   and the level falls at C'. The clk side clears its served flag at the third
-  clk edge after C', and ``reg_ack`` falls at the second or third ``cfg_clk``
-  edge after that, with the same offset as its rise.
+  clk edge after C', and ``reg_ack`` falls at the third ``cfg_clk`` edge after
+  C', when ``reg_rdata`` returns to 0.
 
 ``reg_ack`` never falls while ``reg_req`` is high, except when the cfg_clk
 domain is reset. These edges are exact in RTL simulation. In silicon a
@@ -559,10 +555,12 @@ synchronizer can take one more edge when its input changes close to its clock
 edge, so E3 can become E4 and each ``reg_ack`` edge can come one ``cfg_clk``
 edge later.
 
-Two accesses are served at least 26.9 ns apart, more than 28 clk cycles. With
-``reg_ack`` at F2 and a requester that answers within one ``cfg_clk`` cycle, the
-handshake spans at least 5 ns to F2, 5 ns to C', 10 ns until ``reg_ack`` falls,
-5 ns to the next C and two clk periods to its E3. ``LIST_DATA0`` to
+In mode ``func`` two accesses are served more than 39 ns apart, which is more
+than 41 clk cycles. Counting ``cfg_clk`` edges from C, a requester that answers
+at the next edge sees ``reg_ack`` rise at C+3, is seen low at C' = C+4 and sees
+``reg_ack`` fall at C+7, so the next C comes 40 ns after the first at the
+earliest. Each E3 lies
+between two and three clk periods after its C. ``LIST_DATA0`` to
 ``LIST_DATA3`` are therefore loaded long before a read can follow a
 ``LIST_INDEX`` write, and the state change of a command is visible to the next
 access.
@@ -663,9 +661,17 @@ Where requests meet
    * - Case
      - Outcome
    * - Two replay fetches for one bank in the same cycle
-     - The later fetch in list order waits a cycle.
+     - The later fetch in list order waits a cycle, and so does every pair
+       after it.
    * - A home-set load and a neighbor fetch for one bank
-     - The home load goes first.
+     - The fetch goes first. The load takes the banks that fetches leave
+       free, and every bank once the new group's first pair is the oldest
+       pair waiting for issue. Timing only.
+   * - A GROUP entry whose set still serves waiting pairs of its old group
+     - The load waits until the old group's last pair has issued.
+   * - A neighbor position from the reuse register or from its bank
+     - Always the same value, because banks are not written during a replay
+       and the register is dropped whenever no pair is in flight.
    * - Two list words completed in one cycle (``LANES`` = 9 or 10)
      - Both buffers are written in that cycle, word w in buffer ``w[0]``.
    * - Banks and list buffers between units
@@ -691,5 +697,5 @@ Where requests meet
      - Cannot happen. Only register accesses set or clear it, and they are
        served one at a time.
    * - Pair lanes stalled unequally
-     - The replay stops once a stalled lane's skid buffer is full. The order on
+     - The replay stops once a stalled lane holds five pairs. The order on
        each lane is kept and the timing between lanes is free.

@@ -13,7 +13,7 @@ corner.
 
 This document is the specification of the block with its floorplan and
 clocking. Everything that can be seen at the ports and registers, bit by bit and
-cycle by cycle, is specified in ``interface.rst``.
+cycle by cycle, is specified in the interface specification.
 
 
 Operation
@@ -96,15 +96,24 @@ Units
      - Packs each cycle's survivors into list words.
    * - Replay
      - ``ple_replay``
-     - List reads, entry unpacking and the two replay home sets.
+     - List reads, entry unpacking, the pair queues, issue on credits with
+       bank arbitration, and the two replay home sets.
    * - Gather
      - ``ple_gather``
-     - Bank arbitration, the crossbar, the output pipelines and skid buffers.
+     - The fetch and crossbar registers, the neighbor reuse register, the
+       output registers and the skid buffers.
    * - Wrappers
      - ``ple_sram_256x64``, ``ple_sram_256x128``, ``ple_clock_gate``,
        ``ple_sync``, ``ple_reset_sync``
      - The SRAM macros and the kit cells for clock gating, synchronizers and
        reset synchronizers.
+
+The lane count moves the size most. The plan started at ``LANES`` = 8, but
+trial synthesis at 8 gave 69,178 cells (66,040 after placement) against the
+planned 50,000, while ``LANES`` = 6 gives 59,785. The block is therefore built
+with ``LANES`` = 6, the low end of the accepted range of 6 to 10, and its build
+tests six candidate pairs a cycle. The RTL still builds at 7 to 10 for trial
+runs.
 
 
 Build pipeline
@@ -136,7 +145,8 @@ group plus the lane number.
      - Broadcast atom (64, shared by all lanes)
    * - 2
      - Modular differences, magnitudes, half-shell compare
-     - Three magnitudes and the keep bit (49)
+     - Three 13-bit magnitudes, three over-range bits and the candidate bit,
+       which holds lane valid and the half-shell keep (43)
    * - 3
      - Axis limits, three 11-bit squares
      - Three squares and the in-range bit (67)
@@ -144,10 +154,10 @@ group plus the lane number.
      - Sum and compare with ``THRESHOLD``
      - Pass bit (1)
    * - 5
-     - Compactor pointer advance and word packing
-     - List word registers
+     - Compactor pointer stage, then its scatter stage
+     - Scatter inputs, then the word register and the list write registers
 
-With the home and shadow registers of 64 bits each, a lane holds 245 register
+With the home and shadow registers of 64 bits each, a lane holds 239 register
 bits. The compactor receives the pass bits of all lanes together with the
 broadcast slot, which the broadcast unit delays to match.
 
@@ -162,7 +172,7 @@ axis whose magnitude exceeds ``RCUT_SKIN`` rejects the pair. Because
 box, and a magnitude that passes fits in 13 bits. Bits 12 to 2 of each magnitude
 are squared and the three squares are summed. The sum is at most 3 x 2047² =
 12,570,627, which fits in 24 bits. The pair passes when the sum is at most
-``THRESHOLD``. The exact rule is in ``interface.rst``.
+``THRESHOLD``. The exact rule is in the interface specification.
 
 We now show that the truncated test never rejects a pair that the exact test
 keeps. Let R be cutoff plus skin in coordinate units, m the magnitude of one
@@ -201,40 +211,81 @@ is 5,120 entries.
 
 The write pointer advances in a single cycle by every entry written in that
 cycle, which is p, plus one when p is not zero, plus one on a group's first
-surviving cycle. This is a ``LANES``-input popcount, a pointer add and a wrap
-mux that subtracts 0, 10 or 20. The worst cycle writes ``LANES`` + 2 entries.
-With the pointer at 9 and ``LANES`` = 10 that reaches 21, and at ``LANES`` = 9
-and 10 a cycle can complete two words. Consecutive words go to different list
-buffers, so both buffers are written in that cycle. A build that runs out of
-room sets ``OVERFLOW``, stops writing and finishes its sweeps, and an overflowed
-list is not replayed.
+surviving cycle. The worst cycle writes ``LANES`` + 2 entries. With the pointer
+at 9 and ``LANES`` = 10 that reaches 21, and at ``LANES`` = 9 and 10 a cycle can
+complete two words. Consecutive words go to different list buffers, so both
+buffers are written in that cycle. A build that runs out of room sets
+``OVERFLOW``, stops writing and finishes its sweeps, and an overflowed list is
+not replayed.
+
+The requirements describe this advance as a ``LANES``-input popcount, a
+pointer add and a wrap mux that subtracts 0, 10 or 20, all in one cycle. We keep
+the entry pointer one-hot over the ten entries of a word instead. The cycle's entry bits (the
+pass bits, the NEIGHBOR bit and the GROUP bit, or the END bit alone) pass
+through an odd-even transposition network of AND and OR gates, which sorts them
+into a thermometer code of their count. The next pointer is the one-hot pointer
+rotated by that count, and a word is complete where a pointer bit meets the
+thermometer code past the end of the word. The popcount, add and wrap thus
+become a rotate with no carry chain in the loop. The room left in the list is
+checked against the same thermometer code, with the room register one cycle
+behind, so its 13-bit subtract stays out of the loop too. A scatter stage after
+the pointer stage rotates the entries to the pointer, merges them into the word
+register and registers up to two completed words.
 
 
 Replay pipeline
 ---------------
 
-The replay reads both list buffers at the same address and gets two words
-(20 entries) a cycle and keeps a few words ahead of the unpack. Four pairs need
-at most eight entries, four HOME and four NEIGHBOR, which the list reads always
-cover. Each NEIGHBOR entry fetches one position from bank
-``slot[1:0]``, and each HOME entry after it becomes one pair. Up to four fetches
-issue a cycle, one per bank. When two fetches need the same bank, the later one
-in list order waits a cycle. Pairs leave in list order, and a stalled output
-lane stops the replay once its skid buffer is full.
+The replay reads both list buffers at the same address, two words a cycle, into
+a queue of up to four words. The unpack takes up to one word a cycle and turns
+each HOME entry into a pair record of neighbor slot, home slot and home set. The
+records are dealt to four pair queues of ten entries, pair k of the replay to
+queue k mod 4, which is also its output lane. A word without a GROUP or END
+entry holds at least five pairs, so the unpack keeps ahead of the issue.
 
-The replay has two home sets of ``LANES`` positions. The build records the first
-slot of the list's first group, and REPLAY loads that group into the first set
-in parallel with the first list reads. When the unpack meets a later GROUP entry
-it loads that group into the idle set ahead of any neighbor fetch, and the sets
-swap with the new group's first pair. The unpack holds at a GROUP entry until
-the previous group's swap has happened and no pair in flight still needs the set
-that is about to be loaded. Without that hold, a group with a single pair
-followed at once by another GROUP would reload the set that the group before it
-still uses.
+Each cycle the issue takes up to four queue heads in list order. The first pair
+of each neighbor fetches its position from bank ``slot[1:0]``, and later pairs of
+the same neighbor in that cycle share the read. When two fetches need the same
+bank, the later one in list order waits a cycle, and so does every pair after
+it. A pair issues only on a credit of its output lane. Each lane has five, one
+for the output register and four for the skid entries behind it, and a credit
+returns when its pair is transferred at the port. Five credits cover the loop
+from issue to the port and back at one pair a cycle. An issued pair always has
+room ahead of it, so nothing stalls between issue and the crossbar register. A
+stalled lane stops the issue once its five credits are used.
 
-Let A be the clk edge at which the list buffers take the first read address of
-a replay (the edge after the state becomes REPLAY). The stages below are the
-cycles after A. The port shows the first pair at edge A+6, which meets the
+When a neighbor's pairs issue over more than one cycle, the pair that opens a
+later cycle takes the neighbor position from a reuse register in the gather and
+needs no bank. The gather loads the register with the neighbor of the last pair
+of every issue cycle. It drops the register on reset and whenever it holds no
+pair, and the valid bit runs on the free-running clock rather than the gather's
+gated clock, so a position cannot outlive a FILL. The issue therefore fetches
+the neighbor again when no earlier pair of the replay is between issue and its
+port. Banks are not written during a replay, so the register always matches the
+bank.
+
+The replay has two home sets of ``LANES`` positions, 288 bits each at
+``LANES`` = 6. The build records the first
+slot of the list's first group, and REPLAY loads that group into set 0 in
+parallel with the first list reads. When the unpack meets a later GROUP entry it
+starts loading that group into the other set, and the group's pairs carry that
+set. Each pair reads its home position once, at the crossbar register two cycles
+after issue.
+
+A home-group load takes the banks that the neighbor fetches leave free. Once the
+new group's first pair is the oldest waiting pair, it cannot issue until its set
+is loaded, so no fetch issues and the load has every bank. A set is reloaded
+only when no waiting pair belongs to its old group. The unpack therefore holds a
+GROUP entry while the oldest waiting pair still uses the set that the entry
+would load, or while the previous load is running. The load then issues at
+least one cycle after the old group's last pair, which reads its home position
+before the new one is written. This matters for short groups. If set 0 holds
+group A, whose last pairs wait behind a stalled lane, and the list continues
+GROUP(B), NEIGHBOR, HOME, GROUP(C), then C waits until A's pairs have issued.
+
+Let A be the clk edge that registers the first list read address of a replay,
+one edge after the state becomes REPLAY. The stages below are the cycles after
+A. The output register takes the first pair at edge A+6, which meets the
 specification's limit of 6 cycles with nothing to spare.
 
 .. list-table::
@@ -246,30 +297,30 @@ specification's limit of 6 cycles with nothing to spare.
      - Stage
    * - 1
      - A+1
-     - List buffer read, data taken by the list data register
+     - List buffer read
    * - 2
      - A+2
-     - Entry unpack
+     - Entry unpack into the pair queues
    * - 3
      - A+3
-     - Bank arbitration, address taken by the bank
+     - Issue with credit check and bank arbitration, bank address register
    * - 4
      - A+4
-     - Position bank read, taken by the crossbar register halfway to the east
-       edge
+     - Position bank read
    * - 5
      - A+5
-     - Crossbar to the output register beside the pair pins
+     - Crossbar, neighbor from its bank or the reuse register and home from
+       its set, into the crossbar register halfway to the east edge
    * - 6
      - A+6
-     - Pair valid at the port
+     - Output register beside the pair pins, pair valid at the port
 
 The limit holds for a pair whose home set is loaded and whose fetch meets no
 conflict. The first group needs at most ceil(``LANES``/4) reads in one bank,
 because a group is ``LANES`` consecutive slots spread over four banks. That is
-two reads at ``LANES`` = 6 to 8 and three at 9 and 10. The home loads take the
-bank slots at A, A+1 and A+2 and are done before the first neighbor fetch
-reaches the banks at A+3.
+two reads at ``LANES`` = 6 to 8 and three at 9 and 10. The first load has every
+bank, so its reads are registered at A and A+1 (and A+2 at ``LANES`` = 9 and
+10), ahead of the first fetch at A+3.
 
 
 Throughput
@@ -283,19 +334,23 @@ home groups, a build spends
 
 cycles in the BUILD state. The first term is the pass that captures the first
 group and D is the fixed pipeline depth from the last broadcast to the return
-to IDLE, whose value is given in ``interface.rst``. For example, with 1,000
-atoms, 200 home atoms and ``LANES`` = 8 there are 25 groups, and the build takes
-8 + 25,000 + D cycles. For any D up to 16 that is above 0.999 candidate pairs
-per lane and cycle, against the specification's floor of 0.95.
+to IDLE, whose value is given in the interface specification. For example, with
+1,000 atoms, 200 home atoms and ``LANES`` = 6 there are 34 groups, and the build
+takes 6 + 34,000 + D cycles. For any D up to 16 that is above 0.999 candidate
+pairs per lane and cycle, against the sign-off floor of 0.95.
 
 The replay sends four pairs a cycle when its fetches meet no conflicts. A group
-change costs up to ceil(``LANES``/4) cycles when every bank is busy with
-fetches, because the home loads take the banks first. At ``LANES`` = 8 that is
-two cycles, and a workload whose groups average 200 pairs replays at
-200 / (50 + 2) = 3.85 pairs a cycle before conflicts. Groups must average at
-least 152 pairs to reach the specification's 3.8 at ``LANES`` = 8, and 228 pairs
-at ``LANES`` = 9 or 10. The replay latency is at most 6 cycles, as derived
-above.
+change costs up to ceil(``LANES``/4) + 3/4 cycles. The cycle that issues the old
+group's last pair may carry only that pair, because the new group's pairs wait
+for their set, and the load may then need ceil(``LANES``/4) cycles of every bank
+before the new group's first pair issues. At ``LANES`` = 6 that is 2.75 cycles,
+so a group of n pairs takes n/4 + 2.75 cycles, and a stretch reaches 3.8 pairs a
+cycle when groups average at least 209 pairs (285 at ``LANES`` = 9 and 10). The
+workload case has 60 home atoms in ten groups that average 287 pairs. The bound
+gives at least 3.85 pairs a cycle for it before conflicts. The testbench
+measures 3.8652 with conflicts included, above the bound because loads can
+overlap the fetches. The replay latency
+is at most 6 cycles, as derived above.
 
 
 Clocks
@@ -358,7 +413,7 @@ inside the block is below.
      - 375 ps
      - 538 ps
      - Output register beside the pins, or ``pairK_ready`` to the skid
-       buffer select in the east strip.
+       buffer select and the issue's credit counters.
    * - Register port
      - 5 ns
      - 2.5 ns
@@ -374,15 +429,16 @@ Left inside is the period less the budget and the 28 ps uncertainty. After the
 5% derate and the flop's setup the fill inputs have about 350 ps. The fill
 register is therefore placed within a few micrometers of the fill pins and
 ``fill_ready`` comes straight from a register. The pair ready input has about
-480 ps and stays inside the east strip. The stall it causes reaches the replay
-through a register, which is what the skid buffer is for.
+480 ps for the output and skid select in the east strip and the credit
+counters of the issue. The issue sees only the registered counters, so a stall
+reaches it one cycle later, and the credits allow for that cycle.
 
 The SRAM row rests on the typical-only view. The kit gives 218 ps from clock to
 output for both macros, which is 240 ps with the 10% derate, and 50 ps of setup.
 A macro read therefore leaves about 610 ps for wire and logic after derate and
 setup. This covers the bank read into the broadcast register, the list read into
-the list data register and the position read that crosses about 80 um to the
-crossbar register. These figures are estimates until the macros have slow and
+the unpack and the position read that crosses about 90 um to the crossbar
+register. These figures are estimates until the macros have slow and
 fast views.
 
 Hold at the ports is checked with a minimum delay of zero, and each input path
@@ -399,7 +455,8 @@ serves the request once, on the third clk edge after the level rises, and then
 holds a served flag and the read data until it sees the level low. The served
 flag crosses back through ``ple_sync``. Address, write data and read data cross
 as held buses qualified by those levels. The timing of every step, and the
-outcome of an access in flight at each reset, is given in ``interface.rst``.
+outcome of an access in flight at each reset, is given in the interface
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -446,8 +503,9 @@ Clock gating and scan
 ---------------------
 
 Each unit with idle periods has its own ``ple_clock_gate`` around an ICG cell,
-with ``scan_en`` on its test enable. The main gated groups are the lanes, the
-lane shadow registers, the gather output pipelines and the fill path. The
+with ``scan_en`` on its test enable. The gated groups are each filter lane
+with its home and shadow registers, the broadcast trunk, the gather's crossbar
+and output stages, and the fill path. The
 domain reset opens every clock gate, so gated registers see the reset too. The
 SRAM clock pins join the register tree rather than a separate macro tree.
 
@@ -455,10 +513,9 @@ Every flop becomes an SDFH scan flop after synthesis, except the flops of the
 reset synchronizers, which need an asynchronous clear. Chains are stitched by
 placement with one clock domain per chain. There are 16 chains on clk
 (``scan_in[15:0]`` to ``scan_out[15:0]``) and one on cfg_clk (``scan_in[16]`` to
-``scan_out[16]``). The scan outputs are tied low in the RTL until insertion. We
-expect about 5,700 flops at ``LANES`` = 8, about 360 a chain, which shift in
-3.6 us at 100 MHz. This count is an estimate and will be replaced by the
-scan-inserted netlist. The scan ports have 3 ns each way, 30% of the shift
+``scan_out[16]``). The scan outputs are tied low in the RTL until insertion. The
+scan swap of the ``LANES`` = 6 netlist gives 7,740 scan flops, about 480 on each
+clk chain, which shift in about 4.8 us at 100 MHz. The scan ports have 3 ns each way, 30% of the shift
 period.
 
 
@@ -466,7 +523,7 @@ Floorplan
 =========
 
 The core is 1.4 times as wide as it is tall, and data flows from west to east.
-Utilization is standard-cell plus macro area over core area, 56% at the
+Utilization is standard-cell plus macro area over core area, about 56% at the
 floorplan of the scan-inserted netlist.
 
 .. list-table::
@@ -490,19 +547,22 @@ floorplan of the scan-inserted netlist.
      -
      - 5,618 um²
 
-The standard cells are estimated at 6,500 um², about 50,000 cells of
-0.13 um² on average. This figure is an estimate to be replaced by the
-first synthesis, which sets the outline. The core area is then
-(6,500 + 5,618) / 0.56 = 21,639 um², and at 1.4:1 the core is
-174.05 um wide and 124.32 um tall, which is 460 rows of 0.27 um. The cells fill
-41% of the area outside the macros. The outline is fixed at RTL freeze.
+The outline comes from the first synthesis at ``LANES`` = 6. It was sized for
+about 8,060 um² of standard cells in the scan-inserted netlist, so the core area
+is (8,060 + 5,618) / 0.56 = 24,425 um², and at 1.4:1 it would be 132.08 um tall.
+We round that to 489 rows of 0.27 um, which is 132.03 um, and the width is
+1.4 x 132.03 = 184.842 um, exactly 3,423 sites of 0.054 um. The scan netlist
+came out at 7,971 um², so utilization at the floorplan is
+13,589 / 24,405 = 55.7%, and the cells fill 42% of the area outside the macros.
+The cell figures are from the first synthesis. The outline is fixed at RTL
+freeze.
 
 
 Regions
 -------
 
-The region widths come from the macros' LEF width of 16.72 um and add up to the
-core width. They are derived again from the first synthesis.
+The region widths come from the macros' LEF width of 16.72 um, and the lane
+array takes what is left of the core width.
 
 .. list-table::
    :header-rows: 1
@@ -524,33 +584,33 @@ core width. They are derived again from the first synthesis.
        west). The sequencer and the register file use the rows above and below
        the banks.
    * - Lane array
-     - 57.17 um
-     - 55.44 to 112.61
+     - 67.962 um
+     - 55.44 to 123.402
      - ``LANES`` strips stacked north to south with their stages west to east,
-       the broadcast trunk along the west end, and the crossbar registers and
-       replay home sets in a column at the east end.
+       the broadcast trunk along the west end, and the fetch and crossbar
+       registers and replay home sets in a column at the east end.
    * - List pair
      - 49.44 um
-     - 112.61 to 162.05
+     - 123.402 to 172.842
      - List buffer 0 (MY, pins east), a 16 um list channel with the compactor
        word registers and the replay unpack, list buffer 1 (R0, pins west).
    * - East strip
      - 12.00 um
-     - 162.05 to 174.05
+     - 172.842 to 184.842
      - Output registers and skid buffers of pair lanes 0 to 3, each beside its
        pins.
 
-The sum is 6.00 + 49.44 + 57.17 + 49.44 + 12.00 = 174.05 um. The stacked banks
-are 84 um tall and the list buffers 84 um. Each macro column is centered with
-about 20 um of rows above and below it. Every macro has a 2 um halo, which
+The sum is 6.00 + 49.44 + 67.962 + 49.44 + 12.00 = 184.842 um. The stacked
+banks are 84 um tall and the list buffers 84 um. Each macro column is centered
+with 24 um of rows above and below it. Every macro has a 2 um halo, which
 leaves 12 um of placeable width in each channel. The macros block M1 to M4
 only, so the broadcast, the bank addresses and the crossbar route over them on
 M5 to M7.
 
-The long wires follow the data flow. The position crossbar runs about 80 um
+The long wires follow the data flow. The position crossbar runs about 90 um
 from the bank pins to the crossbar column and about 60 um over the list buffers
 to the east strip, and each half closes in one cycle. The bank addresses of the
-replay run about 100 um west from the list channel in cycle 3.
+replay run about 115 um west from the list channel in cycle 3.
 
 
 Bit-slice columns
@@ -560,11 +620,12 @@ A placement script puts every lane, compactor and gather pipeline register in
 bit-ordered columns, bit 0 southmost. After optimization each register stays
 within 2 um of its scripted site, and the script reports the largest distance.
 
-A lane strip is 124.32/``LANES`` um tall and has floor(460/``LANES``) rows. At
-``LANES`` = 8 that is fewer than the 64 bits of the home register. A stage
-therefore takes as many columns as its bits need in the rows of its strip. The
-bits are spread evenly over a stage's columns, in order from the westmost
-column.
+A lane strip is 132.03/``LANES`` um tall and has floor(489/``LANES``) rows, 81
+at ``LANES`` = 6. A column leaves the edge row of its strip free on each side. A
+stage takes as many columns as its bits need in those rows, and at ``LANES`` = 8
+and above that is more than one for the 64-bit home register. The bits are
+spread evenly over a stage's columns, in order from the westmost column. The
+derivation below holds for the fixed core.
 
 .. list-table::
    :header-rows: 1
@@ -574,69 +635,71 @@ column.
      - Rows
      - Home (64)
      - Shadow (64)
-     - Magnitudes (49)
+     - Magnitudes (43)
      - Squares (67)
      - Pass (1)
      - Columns, width
    * - 6
-     - 76
+     - 81
      - 1
      - 1
      - 1
      - 1
      - 1
-     - 5, 6.8 um
+     - 5, 8.6 um
    * - 7
-     - 65
+     - 69
      - 1
      - 1
      - 1
-     - 2
      - 1
-     - 6, 8.1 um
+     - 1
+     - 5, 8.6 um
    * - 8
-     - 57
+     - 61
      - 2
      - 2
      - 1
      - 2
      - 1
-     - 8, 10.8 um
+     - 8, 13.8 um
    * - 9
-     - 51
+     - 54
      - 2
      - 2
      - 1
      - 2
      - 1
-     - 8, 10.8 um
+     - 8, 13.8 um
    * - 10
-     - 46
-     - 2
-     - 2
+     - 48
      - 2
      - 2
      - 1
-     - 9, 12.2 um
+     - 2
+     - 1
+     - 8, 13.8 um
 
-Each column entry is ceil(bits/rows). The width assumes 1.35 um for an SDFHx1
-flop. The columns take at most 12.2 um of the 57.17 um strip and leave the
-rest for the subtractors, squarers and adders between them.
+Each column entry is ceil(bits/(rows - 2)). The column pitch is 1.728 um, which
+holds the widest scan flop (SDFHx4, 1.674 um). The columns take at most 13.8 um
+of the 67.96 um lane array and leave the rest for the subtractors, squarers and
+adders between them.
 
 The gather registers do not depend on ``LANES``. The east strip and the
-crossbar column are split into four bands of 115 rows, one per pair lane and
-lane 0 northmost. Each band holds a 121-bit output register (the pair and its
-valid bit), a 121-bit skid buffer and, in the crossbar column, a 121-bit
-crossbar register, each in two columns. The four output registers need 484 rows
-against the core's 460, which is why they cannot form a single column. The
-compactor word registers have 128 bits and each takes one column of the list
-channel.
+crossbar column are split into four bands of 122 rows, one per pair lane and
+lane 0 northmost. In each band the 26-bit fetch register and the 121-bit
+crossbar register (the pair and its valid bit) stand at the east end of the
+lane array, and the 121-bit output register beside the pins. A 121-bit register
+is taller than the 120 usable rows of its band, so it takes two columns. The
+skid entries and the neighbor reuse register are not yet in the script. The
+compactor's word register, its two list write registers and its control
+registers each take one column of the list channel.
 
 
 Pins
 ----
 
-The block has 740 signal pins on M4 and M6, the horizontal layers.
+The block has 740 signal pins, all on M4, the horizontal pin layer.
 
 .. list-table::
    :header-rows: 1
@@ -647,16 +710,16 @@ The block has 740 signal pins on M4 and M6, the horizontal layers.
      - Pins
      - Average pitch
    * - West
-     - Register port (83), fill port (130), ``clk``, ``cfg_clk``, ``rst_n``,
-       ``cfg_rst_n`` (4), scan (35)
+     - Register port (83), ``cfg_clk``, ``cfg_rst_n``, ``clk``, ``rst_n`` (4),
+       fill port (130), scan (35)
      - 252
-     - 0.49 um
+     - 0.51 um
    * - East
      - Pair lanes 0, 1, 2 and 3 (122 each)
      - 488
      - 0.25 um
 
-Each pair lane has its own band of 31.08 um on the east edge, with the data
+Each pair lane has its own band of about 31 um on the east edge, with the data
 bits in order, bit 0 southmost, and the pins line up with the output register
 columns. The east pitch is about five M4 tracks of 48 nm a pin. The fill port
 sits near the middle of the west edge because it feeds both bank columns.
@@ -665,16 +728,17 @@ sits near the middle of the west edge because it feeds both bank columns.
 Power grid
 ----------
 
-The grid has followpins on M1 and M2 along every row, intermediate straps on M5
-and M6, and the top straps on M8 and M9. The M5 straps also run over the
-macros, where they pick up the macros' supply pins on M4. The block's supply
+The grid has followpins on M1 and M2 along every row, intermediate straps on M5,
+M6 and M7, and the top straps on M8 and M9. Each macro has M5 straps of its own,
+which pick up its supply pins on M4. The block's supply
 pins ``VDD`` and ``VSS`` are on M9.
 
 The static IR drop is at most 2% per rail, which is 14 mV of the 0.7 V typical
 supply at which the drop is analysed. The power figure uses 5 mW for each SRAM
 macro at full load, an estimate. The macros alone then draw 30 mW, or 43 mA on
-each rail. The cells' share comes from the workload's activity. The M5 and M6
-strap pitch is set from the first IR run.
+each rail. The cells' share comes from the workload's activity. The core straps are
+5.4 um apart on M5 and M6, 10.8 um on M7 and 21.6 um on M8 and M9, and the IR
+analysis decides whether they stay.
 
 
 Cells and layers
