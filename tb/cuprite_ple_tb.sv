@@ -933,6 +933,12 @@ module cuprite_ple_tb;
     replay_case("workload replay 2");
     note($sformatf("replay 2: latency %0d", replay_latency));
 
+    // throughput targets of the specification
+    if (build_rate < 0.95 * lanes)
+      fail($sformatf("build: %.4f pairs a cycle, target %.2f", build_rate, 0.95 * lanes));
+    if (replay_rate < 3.8)
+      fail($sformatf("replay: %.4f pairs a cycle, target 3.8", replay_rate));
+
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE build_pairs_per_cycle %.4f", build_rate);
     $display("FIGURE replay_pairs_per_cycle %.4f", replay_rate);
