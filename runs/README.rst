@@ -1,0 +1,48 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner in
+mode ``func`` with ideal clocks, the 5% derates (10% on the SRAM macros), the
+28 ps setup uncertainty and scan flops in. Hold is the worst fast-corner hold
+slack before any hold repair. Area is standard cells without taps, in um2.
+No run has reached global routing or detailed routing yet, so the overflow
+and DRC columns are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - LANES
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area
+     - placed cells
+   * - 001 trial
+     - 2174d10, LANES 8 by parameter
+     - 8
+     - placement and repair
+     - +1.3 (-41.9 at global placement)
+     - 0 (-10.2)
+     - -7.8
+     - not routed
+     - not routed
+     - 8,851
+     - 66,040
+   * - 002 main
+     - 3bdf67a
+     - 6
+     - placement and repair
+     - +3.6 (-40.5 at global placement)
+     - 0 (-7.37)
+     - -7.8
+     - not routed
+     - not routed
+     - 7,874
+     - 57,914
+
+Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``.
