@@ -25,7 +25,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 # run one of our stage scripts in the flow's environment
 stage = $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place repair bitslice-report report-shift ci ci-flow check-floorplan image clean-flow
+.PHONY: synth floorplan place repair bitslice-report report-shift trial-bench ci ci-flow check-floorplan image clean-flow
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_6_pdn.odb
@@ -84,6 +84,22 @@ report-shift: $(RESULTS)/3_3_repair.odb
 
 image: $(RESULTS)/3_3_repair.odb
 	IMAGE_ODB=$(abspath $<) IMAGE_PNG=$(abspath $(REPORTS)/placement.png) $(call stage,image,image)
+
+# Trial bench at another lane count, outside the sign-off command:
+# make trial-bench LANES=10 CASE=r2_pointer_l10
+TRIAL_DIR = build/trial/lanes$(LANES)
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
+
+trial-bench:
+	mkdir -p $(TRIAL_DIR)
+	verilator --binary --timing -Wno-fatal -j $(NUM_CORES) --top-module cuprite_ple_tb \
+		+define+CUPRITE_PLE_LANES=$(LANES) --timescale 1ns/100fs -Mdir $(TRIAL_DIR) -o sim \
+		$(KIT_VERILOG)/fakeram_256x64.v $(KIT_VERILOG)/fakeram_256x128.v tb/icg_model.v \
+		$(RTL_FILES) tb/cuprite_ple_tb.sv > $(TRIAL_DIR).build.log 2>&1
+	$(TRIAL_DIR)/sim +test=case +case=$(CASE) +period_ns=0.941 | tee $(TRIAL_DIR).run.log
+	grep -qx "BENCH PASS" $(TRIAL_DIR).run.log
+	! grep -q "BENCH FAIL" $(TRIAL_DIR).run.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*/asap7/cuprite_ple/$(FLOW_VARIANT)

@@ -1,8 +1,13 @@
 // Cuprite-PLE, Verlet pair-list builder and replay engine
 `default_nettype none
 
+// Trial builds at another lane count set CUPRITE_PLE_LANES.
+`ifndef CUPRITE_PLE_LANES
+`define CUPRITE_PLE_LANES 6
+`endif
+
 module cuprite_ple #(
-  parameter LANES = 6
+  parameter LANES = `CUPRITE_PLE_LANES
 ) (
   input  wire         clk,
   input  wire         cfg_clk,

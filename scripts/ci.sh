@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-lanes=$(sed -n 's/^ *parameter LANES = \([0-9]*\).*/\1/p' rtl/cuprite_ple.v)
+lanes=$(sed -n 's/^`define CUPRITE_PLE_LANES \([0-9]*\).*/\1/p' rtl/cuprite_ple.v)
 log=build/ci
 mkdir -p "$log"
 passed=0

@@ -1405,6 +1405,19 @@ module cuprite_ple_tb;
     replay_case("r1_groups after a second fill");
   endtask
 
+  // One named case (+case=NAME), for trial builds at another LANES
+  task automatic test_one_case();
+    string name;
+    if (!$value$plusargs("case=%s", name))
+      fail("test=case needs +case=NAME");
+    else begin
+      set_ready_all(READY_ALWAYS, 100);
+      run_case(name, 1'b0, 0, 1'b1);
+      set_ready_all(READY_RANDOM, 50);
+      replay_case({name, " with every lane at 50%"});
+    end
+  endtask
+
   task automatic test_edges();
     set_ready_all(READY_ALWAYS, 100);
     run_case("empty", 1'b0, 0, 1'b1);
@@ -1472,6 +1485,7 @@ module cuprite_ple_tb;
       "errors": test_errors();
       "edges": test_edges();
       "random": test_random();
+      "case": test_one_case();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
