@@ -284,6 +284,49 @@ foreach inst [$block getInsts] {
 check [expr {[llength $plain] == 0}] "[llength $plain] flops without scan outside the reset synchronizers [lrange $plain 0 4]"
 check [expr {$loose == 0}] "$loose of $flops scan flops with SE off scan_en"
 
+# density by region, west to east, with the region edges taken from the macros
+set bank_west 1e9
+set bank_east -1e9
+set list_west 1e9
+set list_east -1e9
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+        set bank_west [expr {min($bank_west, [um [$box xMin]])}]
+        set bank_east [expr {max($bank_east, [um [$box xMax]])}]
+    } else {
+        set list_west [expr {min($list_west, [um [$box xMin]])}]
+        set list_east [expr {max($list_east, [um [$box xMax]])}]
+    }
+}
+set edges [list $core_x $bank_west $bank_east $list_west $list_east [expr {$core_x + $core_width}]]
+set names {west bank_pair lane_array list_pair east}
+set used [lrepeat 5 0.0]
+set blocked [lrepeat 5 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set middle [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    for {set region 0} {$region < 5} {incr region} {
+        if {$middle >= [lindex $edges $region] && $middle < [lindex $edges [expr {$region + 1}]]} {
+            set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+            if {[$master isBlock]} {
+                lset blocked $region [expr {[lindex $blocked $region] + $area}]
+            } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+                lset used $region [expr {[lindex $used $region] + $area}]
+            }
+            break
+        }
+    }
+}
+for {set region 0} {$region < 5} {incr region} {
+    set width [expr {[lindex $edges [expr {$region + 1}]] - [lindex $edges $region]}]
+    set free [expr {$width * $core_height - [lindex $blocked $region]}]
+    set density [expr {$free > 0 ? 100.0 * [lindex $used $region] / $free : 0.0}]
+    check [expr {$width > 0 && $density <= 90.0}] [format "%s region %.2f um wide, cell density %.1f%% of its free area (90%% at most)" \
+        [lindex $names $region] $width $density]
+}
+
 # settings
 check [expr {[lindex $::env(ASAP7_USE_VT) 0] eq "LVT"}] "first threshold flavour $::env(ASAP7_USE_VT) (LVT)"
 check [expr {100.0 * $slvt / $cells <= 28.0}] [format "SLVT %.1f%% of %d cells (28%% at most)" [expr {100.0 * $slvt / $cells}] $cells]
