@@ -101,5 +101,7 @@ trial-bench:
 	grep -qx "BENCH PASS" $(TRIAL_DIR).run.log
 	! grep -q "BENCH FAIL" $(TRIAL_DIR).run.log
 
+include mk/checks.mk
+
 clean-flow:
 	rm -rf $(FLOW_DIR)/*/asap7/cuprite_ple/$(FLOW_VARIANT)

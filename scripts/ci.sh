@@ -51,6 +51,9 @@ EOF
 step model_self_test python3 model/test_model.py
 step model_cases python3 model/gen_cases.py --check
 
+# four-state check: no control output unknown after reset
+step xcheck make xcheck
+
 # function: lock, design, bench, coverage and mutants, beside the flow
 signoff_partial build/signoff/ci --only lock,design,bench,coverage,mutants -j 6 > "$log/signoff_function.log" 2>&1 &
 function_job=$!
