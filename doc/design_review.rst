@@ -47,9 +47,10 @@ its register monitors check the handshake on every access.
        two list buffers in the same cycle.
      - test=review with r2_pointer, comparing every list word with the model
        (all lanes passing on a group's first surviving cycle at every pointer
-       value, group starts and ends on word boundaries). The cases
-       r2_pointer_l8 and r2_pointer_l10 hold the same checks for trial builds
-       at ``LANES`` = 8 and 10, but no testbench run loads them yet.
+       value, group starts and ends on word boundaries). The same testbench
+       built at ``LANES`` = 8 and 10 (``make trial-bench``) runs the cases
+       r2_pointer_l8 and r2_pointer_l10 word by word, including two words
+       completed in one cycle at ``LANES`` = 10.
    * - R3
      - A REPLAY write is served and ``reg_ack`` rises. ``cfg_rst_n`` alone
        then cleared the forwarded request level, and after the reset the
@@ -116,7 +117,9 @@ its register monitors check the handshake on every access.
      - A stage takes as many bit-ordered columns as its bits need in the
        rows of its strip, derived for ``LANES`` from 6 to 10.
      - The bit-slice report after repair, with every register on a legal
-       site inside its strip and the largest distance at most 2 um.
+       site inside its strip and the largest distance at most 2 um, at
+       ``LANES`` = 8 (run 001), 6 (run 002) and in the ``LANES`` = 10 trial
+       (run 003).
    * - S1
      - A short home group lets the next GROUP load overwrite home positions
        that are still in use. Set 0 holds group A, whose last pairs are in

@@ -45,4 +45,17 @@ and DRC columns are empty.
      - 7,874
      - 57,914
 
-Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``.
+   * - 003 trial
+     - e214c14, LANES 10 by parameter
+     - 10
+     - placement and repair
+     - +2.2 (-63.9 at global placement)
+     - 0 (-26.2)
+     - -7.9
+     - not routed
+     - not routed
+     - 9,974
+     - 73,904
+
+Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``,
+``003-trial-lanes10.rst``.

@@ -11,8 +11,9 @@ corner, and it is built at LANES = 6.
 
 ![Placement at LANES 6, run 002](runs/002-lanes6-placement.png)
 
-**Status: not signed off.** The block is placed and repaired. Clock trees,
-routing, GDS and the whole sign-off run are not done yet. The figures below
+**Status: not signed off.** The block is placed and repaired, and its scan
+chains are stitched. Clock trees, routing, GDS and the whole sign-off run are
+not done yet. The figures below
 come from the RTL of commit 3bdf67a (neighbor reuse in the replay), run 002 in
 `runs/` for the layout and the bench of commit cc0d721 and later for function.
 
@@ -33,6 +34,9 @@ come from the RTL of commit 3bdf67a (neighbor reuse in the replay), run 002 in
 | coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 90%, 100% | `signoff --only mutants` |
 | constraints and taps | `signoff --early` | PARTIAL, every check run passed | placed database of run 002 |
+| scan | 16 chains on clk, one on cfg_clk | 16 chains of 478 or 479 flops and one of 85, flushed by `make scan-shift` | placed database of run 002 |
+| four-state check | no control output unknown after reset | 1,638 samples, none unknown (`make xcheck`) | RTL |
+| floorplan density | | 11.9% west, 14.8% bank pair, 53.7% lane array, 43.1% list pair, 50.7% east | run 002 |
 | static IR drop | 2% per rail, 5 mW per SRAM macro (estimate) | not measured yet | |
 | routing, DRC, LVS, antennas, power | sign-off clean | not run yet | |
 
@@ -49,9 +53,14 @@ the flow through synthesis, floorplan, scan flop swap, macros, pins, power
 grid, taps, bit-slice placement, global placement and repair, with the
 floorplan check and `signoff --early` in CI.
 
+Also closed: scan chains stitched by placement with the shift simulation, the
+four-state simulation in CI, and trial benches at LANES 8 and 10
+(`make trial-bench`), in which the R2 pointer cases pass word by word.
+
 Open:
-- Scan chains are not stitched (each scan input is tied to its own flop until
-  then), and the scan shift and four-state simulations are not written.
+- `scan_en` drives about 7,700 pins unbuffered after placement, because mode
+  `func` holds it by case analysis; it needs a buffer tree before the clock
+  tree.
 - No clock tree, hold repair, routing, GDS or whole sign-off run yet, so
   `signoff/pending` lists every check that needs the routed database.
 - Three mutants survive within the bars. Two cannot reach the ports at LANES 6
@@ -77,9 +86,11 @@ the flow's platform folder; no kit file is copied here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test and case check, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff --early` on the placed database |
+| `make ci` | the test command (about 16 minutes): model self-test and case check, the four-state simulation, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff --early` on the placed database |
 | `make synth`, `floorplan`, `place`, `repair` | flow stages into `build/flow`, each from the previous stage's database |
 | `make bitslice-report`, `report-shift`, `image` | bit-slice distance report, shift-mode timing, placement picture |
+| `make stitch`, `scan-shift`, `xcheck` | scan stitching after repair, the scan shift simulation, the four-state simulation |
+| `make trial-bench LANES=10 CASE=r2_pointer_l10` | the testbench on one case at another lane count |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` (`--check` compares) |
 | `signoff run signoff/cuprite_ple.toml` | the whole sign-off run |
 
