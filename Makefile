@@ -89,13 +89,12 @@ image: $(RESULTS)/3_3_repair.odb
 # make trial-bench LANES=10 CASE=r2_pointer_l10
 TRIAL_DIR = build/trial/lanes$(LANES)
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-KIT_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
 trial-bench:
 	mkdir -p $(TRIAL_DIR)
 	verilator --binary --timing -Wno-fatal -j $(NUM_CORES) --top-module cuprite_ple_tb \
 		+define+CUPRITE_PLE_LANES=$(LANES) --timescale 1ns/100fs -Mdir $(TRIAL_DIR) -o sim \
-		$(KIT_VERILOG)/fakeram_256x64.v $(KIT_VERILOG)/fakeram_256x128.v tb/icg_model.v \
+		tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v tb/models/ICGx1_ASAP7_75t_L.v \
 		$(RTL_FILES) tb/cuprite_ple_tb.sv > $(TRIAL_DIR).build.log 2>&1
 	$(TRIAL_DIR)/sim +test=case +case=$(CASE) +period_ns=0.941 | tee $(TRIAL_DIR).run.log
 	grep -qx "BENCH PASS" $(TRIAL_DIR).run.log
