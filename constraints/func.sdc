@@ -67,19 +67,21 @@ set_output_delay {*}$config -max 2500 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$config -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # scan ports, idle in this mode (chains 0 to 15 on clk, 16 on cfg_clk)
+# The chain ends are live in func too, so they keep the shift mode's share,
+# 30% of the period each way, of their own clock here.
 set main_chains_in {}
 set main_chains_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend main_chains_in [get_ports "scan_in\[$chain\]"]
     lappend main_chains_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$main -max 3000 $main_chains_in
+set_input_delay {*}$main -max 282 $main_chains_in
 set_input_delay {*}$main -min 0 $main_chains_in
-set_output_delay {*}$main -max 3000 $main_chains_out
+set_output_delay {*}$main -max 282 $main_chains_out
 set_output_delay {*}$main -min 0 $main_chains_out
-set_input_delay {*}$config -max 3000 [get_ports {scan_in[16]}]
+set_input_delay {*}$config -max 1500 [get_ports {scan_in[16]}]
 set_input_delay {*}$config -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$config -max 3000 [get_ports {scan_out[16]}]
+set_output_delay {*}$config -max 1500 [get_ports {scan_out[16]}]
 set_output_delay {*}$config -min 0 [get_ports {scan_out[16]}]
 
 # resets
