@@ -101,6 +101,7 @@ trial-bench:
 	! grep -q "BENCH FAIL" $(TRIAL_DIR).run.log
 
 include mk/checks.mk
+include mk/cts.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*/asap7/cuprite_ple/$(FLOW_VARIANT)

@@ -5,8 +5,8 @@ One row for each run that decided something. Slack is at the slow corner in
 mode ``func`` with ideal clocks, the 5% derates (10% on the SRAM macros), the
 28 ps setup uncertainty and scan flops in. Hold is the worst fast-corner hold
 slack before any hold repair. Area is standard cells without taps, in um2.
-No run has reached global routing or detailed routing yet, so the overflow
-and DRC columns are empty.
+No run has reached detailed routing yet, so the DRC column is empty. Hold in
+run 004 is after hold repair with propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -57,5 +57,17 @@ and DRC columns are empty.
      - 9,974
      - 73,904
 
+   * - 004 trial
+     - 3bdf67a
+     - 6
+     - clock tree; global route failed
+     - -11.2
+     - -0.16
+     - +17.3
+     - 95 (GRT-0116)
+     - not routed
+     - 8,766
+     - 68,830
+
 Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``,
-``003-trial-lanes10.rst``.
+``003-trial-lanes10.rst``, ``004-trial-cts-grt.rst``.

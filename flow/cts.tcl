@@ -1,0 +1,187 @@
+# Clock trees, scan enable tree and timing repair with propagated clocks
+source $::env(PROJECT_FLOW_DIR)/load.tcl
+load_stage [results 3_4_stitch.odb]
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# wire models
+# The platform's clock estimate is 51 ohm/um, while the trunks are built on
+# M5 at 19. Signal wires are mostly short M2 and M3 runs between the columns.
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M3
+
+# scan enable tree
+# scan_en is held by case analysis in both modes, so repair_design and
+# buffer_ports leave its 7,700 loads on the port. The tree is built here in
+# three levels by region: leaves of about 30 loads in 10 um squares, then
+# branches in 45 um squares, then one trunk buffer.
+proc buffer_by_region {net master size level} {
+    global block dbu
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        dict lappend groups "[expr {$x / ($size * $dbu)}] [expr {$y / ($size * $dbu)}]" [list $iterm $x $y]
+    }
+    set index 0
+    dict for {bin loads} $groups {
+        set x 0
+        set y 0
+        foreach load $loads {
+            incr x [lindex $load 1]
+            incr y [lindex $load 2]
+        }
+        set n [llength $loads]
+        set name scan_enable_${level}_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {$x / $n}] [expr {$y / $n}]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block $name]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $branch
+        foreach load $loads {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        incr index
+    }
+    return $index
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set leaves [buffer_by_region $scan_enable [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] 10 leaf]
+set branches [buffer_by_region $scan_enable [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] 45 branch]
+set trunk [buffer_by_region $scan_enable [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] 400 trunk]
+puts "scan_en: $leaves leaf, $branches branch and $trunk trunk buffers"
+detailed_placement
+
+# SRAM clock pins
+# The tree builder puts macros on a tree of their own and clocks them well
+# ahead of the registers around them. Their pins leave the clock net here and
+# join the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend macro_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+# clock trees
+clock_tree_synthesis \
+    -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 20 \
+    -sink_clustering_max_diameter 30 \
+    -balance_levels \
+    -repair_clock_nets
+
+# leaf nets of the ungated tree below a clock net, through buffers only
+proc ungated_leaves {net} {
+    set leaves {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend leaves {*}[ungated_leaves $output]
+            }
+        } elseif {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+            incr registers
+        }
+    }
+    if {$registers} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+proc distance {iterm net} {
+    set from [$iterm getBBox]
+    set to [[[$net getFirstOutput] getInst] getBBox]
+    return [expr {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])}]
+}
+
+# Hung on a leaf net, a macro's clock pin and its wire slowed that leaf by
+# 90 ps and gave 120 ps of slew, which the list buffer read paths lost. Each
+# macro gets its own buffer beside the pin instead, fed from the net above
+# the nearest leaf, so it is clocked with the registers at a clean slew.
+set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+foreach entry $macro_clocks {
+    lassign $entry pin root
+    set nearest ""
+    foreach leaf [ungated_leaves $root] {
+        set length [distance $pin $leaf]
+        if {$nearest eq "" || $length < $best} {
+            set nearest $leaf
+            set best $length
+        }
+    }
+    set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+    set name "[[$pin getInst] getName]_clock"
+    set buffer [odb::dbInst_create $block $sram_buffer $name]
+    set box [$pin getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $branch
+    $pin connect $branch
+    puts "[[$pin getInst] getName] clk from [$parent getName] through $name"
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets count from the mean clock arrival, so the constraints are
+# read again with propagated clocks.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC_FILE)
+estimate_parasitics -placement
+
+puts "after the clock trees"
+report_clock_skew -setup -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# setup repair
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp -max_iterations 300 -verbose
+detailed_placement
+
+# hold repair
+# Every corner is checked, and the fast one binds. The SRAM inputs want
+# about 50 ps of hold, and the scan links from QN to SI have no logic at all,
+# so those two take nearly every buffer.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_db [results 4_1_cts.odb]
+
+# figures
+source $::env(PROJECT_FLOW_DIR)/figures.tcl
+report_cells
+report_clocks
+
+puts "after repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_slack_without_scan_ports
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 1
+report_units

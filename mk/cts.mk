@@ -1,0 +1,16 @@
+# Clock trees and global routing
+
+.PHONY: cts global-route report-cts-shift
+
+cts: $(RESULTS)/4_1_cts.odb
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_stitch.odb flow/cts.tcl flow/figures.tcl
+	$(call stage,cts,4_1_cts)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/figures.tcl
+	$(call stage,global_route,5_1_grt)
+
+# scan shift with the clock trees, placement parasitics
+report-cts-shift: $(RESULTS)/4_1_cts.odb
+	MODE_ODB=$(abspath $<) MODE_SDC=$(abspath constraints/shift.sdc) $(call stage,report_clocked,report_cts_shift)

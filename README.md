@@ -12,8 +12,9 @@ corner, and it is built at LANES = 6.
 ![Placement at LANES 6, run 002](runs/002-lanes6-placement.png)
 
 **Status: not signed off.** The block is placed and repaired, and its scan
-chains are stitched. Clock trees, routing, GDS and the whole sign-off run are
-not done yet. The figures below
+chains are stitched. A first clock-tree trial (run 004) reads -11.2 ps setup
+and +17.3 ps hold, and its global route overflows beside bank 0. Routing, GDS
+and the whole sign-off run are not done yet. The figures below
 come from the RTL of commit 3bdf67a (neighbor reuse in the replay), run 002 in
 `runs/` for the layout and the bench of commit cc0d721 and later for function.
 
@@ -58,11 +59,12 @@ four-state simulation in CI, and trial benches at LANES 8 and 10
 (`make trial-bench`), in which the R2 pointer cases pass word by word.
 
 Open:
-- `scan_en` drives about 7,700 pins unbuffered after placement, because mode
-  `func` holds it by case analysis; it needs a buffer tree before the clock
-  tree.
-- No clock tree, hold repair, routing, GDS or whole sign-off run yet, so
-  `signoff/pending` lists every check that needs the routed database.
+- The clock-tree stage (`make cts`, run 004) is a first trial: setup misses by
+  11.2 ps, hold repair adds about 9,000 buffers, and global routing overflows
+  (95) in the west strip beside bank 0, where hold buffers crowd. The fixes
+  are listed in the run record.
+- No routing, GDS or whole sign-off run yet, so `signoff/pending` lists every
+  check that needs the routed database.
 - Three mutants survive within the bars. Two cannot reach the ports at LANES 6
   (a lost reset of the broadcast's home load, and a home-set write enable that
   is only wrong for a bank that lane 1 never loads from). The third only delays
@@ -90,6 +92,7 @@ the flow's platform folder; no kit file is copied here.
 | `make synth`, `floorplan`, `place`, `repair` | flow stages into `build/flow`, each from the previous stage's database |
 | `make bitslice-report`, `report-shift`, `image` | bit-slice distance report, shift-mode timing, placement picture |
 | `make stitch`, `scan-shift`, `xcheck` | scan stitching after repair, the scan shift simulation, the four-state simulation |
+| `make cts`, `global-route` | clock trees with hold repair, and global routing (trial stages) |
 | `make trial-bench LANES=10 CASE=r2_pointer_l10` | the testbench on one case at another lane count |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` (`--check` compares) |
 | `signoff run signoff/cuprite_ple.toml` | the whole sign-off run |
