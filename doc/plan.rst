@@ -722,7 +722,11 @@ The block has 740 signal pins, all on M4, the horizontal pin layer.
 Each pair lane has its own band of about 31 um on the east edge, with the data
 bits in order, bit 0 southmost, and the pins line up with the output register
 columns. The east pitch is about five M4 tracks of 48 nm a pin. The fill port
-sits near the middle of the west edge because it feeds both bank columns.
+sits near the middle of the west edge because it feeds both bank columns. The
+register port takes the top 15% of the west edge, north of bank 0. Only M5 to
+M7 cross a bank, and the west strip beside it is 6 um wide, so the register
+port's 83 wires and the hold buffers on its inputs would crowd there. A trial
+with the port beside bank 0 overflowed in that strip (run 004).
 
 
 Power grid

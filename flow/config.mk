@@ -67,4 +67,6 @@ export PLACE_DENSITY = 0.62
 
 # repair
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 20
+# Hold keeps 10 ps over the 8 ps uncertainty at the fast corner, for the
+# change from placement estimates to extracted wires and for a flat top.
+export HOLD_SLACK_MARGIN = 10

@@ -110,10 +110,23 @@ proc distance {iterm net} {
     return [expr {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])}]
 }
 
+# net feeding the buffer that drives a net, or the net itself at the root
+proc net_above {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        return $net
+    }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+
 # Hung on a leaf net, a macro's clock pin and its wire slowed that leaf by
 # 90 ps and gave 120 ps of slew, which the list buffer read paths lost. Each
-# macro gets its own buffer beside the pin instead, fed from the net above
-# the nearest leaf, so it is clocked with the registers at a clean slew.
+# macro gets its own buffer beside the pin instead. It is fed two levels
+# above the nearest leaf, so the macro is clocked one tree level (about
+# 30 ps) ahead of the registers around it. That time goes to the read paths,
+# which bind (list buffer 0 to the replay queue was -11.2 ps with the macro
+# on the leaf level), and to the hold of the macro inputs. The write paths
+# into the macros had over 50 ps to spare.
 set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach entry $macro_clocks {
     lassign $entry pin root
@@ -125,7 +138,7 @@ foreach entry $macro_clocks {
             set best $length
         }
     }
-    set parent [[[[$nearest getFirstOutput] getInst] findITerm A] getNet]
+    set parent [net_above [net_above $nearest]]
     set name "[[$pin getInst] getName]_clock"
     set buffer [odb::dbInst_create $block $sram_buffer $name]
     set box [$pin getBBox]
@@ -162,6 +175,10 @@ detailed_placement
 # Every corner is checked, and the fast one binds. The SRAM inputs want
 # about 50 ps of hold, and the scan links from QN to SI have no logic at all,
 # so those two take nearly every buffer.
+# The delay cells take the place of strings of BUFx2 on the scan links,
+# which took 7,200 of the 9,000 hold buffers without them. They are barred
+# in synthesis with the rest of the xp cells.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
 detailed_placement

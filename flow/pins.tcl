@@ -27,11 +27,15 @@ proc pin_band {edge from to pins} {
 }
 
 # west edge
+# Only M5 to M7 cross the position banks, and the west strip beside them is
+# 6 um wide. The register port sits north of bank 0, where its wires and the
+# hold buffers on its inputs find free rows. A trial with it beside bank 0
+# overflowed there.
 pin_band left 0.02 0.15 [concat scan_en [bus scan_in 17] [bus scan_out 17]]
 pin_band left 0.15 0.60 [concat fill_valid fill_ready [bus fill_data 128]]
 pin_band left 0.60 0.64 {clk rst_n}
 pin_band left 0.64 0.68 {cfg_clk cfg_rst_n}
-pin_band left 0.68 0.98 [concat reg_req reg_write reg_ack [bus reg_addr 16] [bus reg_wdata 32] [bus reg_rdata 32]]
+pin_band left 0.84 0.99 [concat reg_req reg_write reg_ack [bus reg_addr 16] [bus reg_wdata 32] [bus reg_rdata 32]]
 
 # east edge, one quarter a lane
 for {set lane 0} {$lane < 4} {incr lane} {
