@@ -25,7 +25,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 # run one of our stage scripts in the flow's environment
 stage = $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: synth floorplan place repair bitslice-report report-shift trial-bench ci ci-flow check-floorplan image clean-flow
+.PHONY: synth floorplan place repair bitslice-report report-shift trial-bench ci ci-flow check-floorplan image clean-flow signoff
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_6_pdn.odb
@@ -38,6 +38,10 @@ ci-flow: place check-floorplan
 # the test command: model, function checks, flow to placement, early sign-off
 ci:
 	bash scripts/ci.sh
+
+# every stage to GDS, the sign-off command and the project's own checks
+signoff:
+	bash scripts/signoff.sh
 
 # synthesis
 $(RESULTS)/1_synth.odb: $(wildcard rtl/*.v) flow/config.mk constraints/func.sdc
@@ -102,6 +106,9 @@ trial-bench:
 
 include mk/checks.mk
 include mk/cts.mk
+include mk/route.mk
+include mk/views.mk
+include mk/final_checks.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*/asap7/cuprite_ple/$(FLOW_VARIANT)
