@@ -11,8 +11,6 @@ if {![grt::have_routes]} {
 detailed_route \
     -output_drc $::env(REPORTS_DIR)/5_3_route_drc.rpt \
     -output_maze [results maze.log] \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter 64 \
     -drc_report_iter_step 5 \
     -verbose 1
