@@ -183,8 +183,13 @@ part in them and got only the requirements and the plan.
      - Medium
      - The load takes every bank only when the new group's first pair is the
        oldest waiting pair.
-     - The latency check of test=review and test=workload on the first pair.
-       No directed case of exactly this list is in the testbench yet.
+     - test=review with a3_single_pair_group, a list that begins GROUP(0),
+       NEIGHBOR, HOME, GROUP(6), replayed twice with the latency check on
+       its first pair and every pair checked against the model. The latency
+       check of test=workload on the first pair. As built, the unpack passes
+       the second GROUP in the cycle the first pair issues, so the load reads
+       no bank before that pair has gone. The case fails a copy of the replay
+       whose load claims every bank one cycle earlier (latency 9).
    * - A4
      - The plan did not say when the condition that no waiting pair belongs
        to the old group is evaluated.

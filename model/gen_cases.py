@@ -401,6 +401,30 @@ def short_groups():
     return scene.case(check)
 
 
+@case("Replay latency with a second GROUP right after the first group's single pair: the list "
+      "begins GROUP(0), NEIGHBOR, HOME, GROUP(6), and the first pair's neighbor is in bank 2, "
+      "which the second group's load reads first.")
+def a3_single_pair_group():
+    scene = ClusterScene(groups=2, seed=33)
+
+    # The neighbor shares bank 2 with slot 6, which the second group's load reads first.
+    scene.align(model.bank_of(LANES))
+    scene.neighbor(0, {2})
+    for lanes in (LANES, 3, {0, 4}, 1, 5):
+        scene.neighbor(1, lanes)
+
+    def check(result):
+        tags = [model.entry_tag(e) for e in result.entries[:5]]
+        require(tags == [model.GROUP, model.NEIGHBOR, model.HOME, model.GROUP, model.NEIGHBOR],
+                "list does not begin GROUP, NEIGHBOR, HOME, GROUP")
+        require(result.first_group == 0 and model.entry_slot(result.entries[3]) == LANES,
+                "groups are not 0 and 1")
+        first_neighbor = model.entry_slot(result.entries[1])
+        require(model.bank_of(first_neighbor) == model.bank_of(LANES), "first neighbor not in bank 2")
+
+    return scene.case(check)
+
+
 @case("Bank conflicts: long runs of consecutive neighbors in one bank with one or two pairs each.")
 def conflicts():
     scene = ClusterScene(groups=4, seed=41)

@@ -951,6 +951,13 @@ module cuprite_ple_tb;
     set_ready_all(READY_ALWAYS, 100);
     run_case("r1_groups", 1'b1, 0, 1'b1);
     replay_case("r1_groups replay 2");
+
+    // Second GROUP right after the first group's single pair
+    run_case("a3_single_pair_group", 1'b0, 0, 1'b1);
+    note($sformatf("a3_single_pair_group replay 1: latency %0d", replay_latency));
+    replay_case("a3_single_pair_group replay 2");
+    note($sformatf("a3_single_pair_group replay 2: latency %0d", replay_latency));
+
     run_case("r2_pointer", 1'b0, 20, 1'b1);
     run_case("short_groups", 1'b1, 0, 1'b1);
     ready_mode[2] = READY_RANDOM;
