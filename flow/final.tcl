@@ -4,6 +4,20 @@ set ::clock_tree_built 1
 load_stage [results 5_3_route.odb]
 
 global_connect
+
+# The clock-tree stage named each new buffer and its output net alike.
+# Verilator rejects an instance and a wire of one name, so those nets are
+# renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "$renamed nets renamed apart from their driving instances"
+
 write_db [results 6_final.odb]
 write_def [results 6_final.def]
 set physical {}

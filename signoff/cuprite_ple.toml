@@ -1,5 +1,7 @@
 include = "signoff/cuprite_ple.limits.toml"
 design = "design.json"
+# About 60,000 placed cells, so the gate-level runs and the decks get three times the stock time-outs.
+patience = 3
 
 [vars]
 lanes = "6"
