@@ -66,7 +66,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 
 # repair
-export SETUP_SLACK_MARGIN = 0
+# Setup keeps 10 ps, because the worst path read 5.6 ps worse after
+# extraction than at global routing (run 005).
+export SETUP_SLACK_MARGIN = 10
 # Hold keeps 10 ps over the 8 ps uncertainty at the fast corner, for the
 # change from placement estimates to extracted wires and for a flat top.
 export HOLD_SLACK_MARGIN = 10

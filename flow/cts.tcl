@@ -15,20 +15,32 @@ set_wire_rc -signal -layer M3
 # scan enable tree
 # scan_en is held by case analysis in both modes, so repair_design and
 # buffer_ports leave its 7,700 loads on the port. The tree is built here in
-# three levels by region: leaves of about 30 loads in 10 um squares, then
-# branches in 45 um squares, then one trunk buffer.
-proc buffer_by_region {net master size level} {
+# three levels by region: leaves in 10 um squares, then branches in 45 um
+# squares, then one trunk buffer. A square holds up to 110 flops where the
+# bit-slice columns stand, which gave 418 ps of slew on a BUFx4f against the
+# 320 ps limit, so a square's loads are split, column by column, into leaves
+# of at most 32.
+proc buffer_by_region {net master size limit level} {
     global block dbu
-    set groups [dict create]
+    set bins [dict create]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set box [[$iterm getInst] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        dict lappend groups "[expr {$x / ($size * $dbu)}] [expr {$y / ($size * $dbu)}]" [list $iterm $x $y]
+        dict lappend bins "[expr {$x / ($size * $dbu)}] [expr {$y / ($size * $dbu)}]" [list $iterm $x $y]
+    }
+    set groups {}
+    dict for {bin loads} $bins {
+        set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+        set count [expr {([llength $loads] + $limit - 1) / $limit}]
+        set per_group [expr {([llength $loads] + $count - 1) / $count}]
+        for {set first 0} {$first < [llength $loads]} {incr first $per_group} {
+            lappend groups [lrange $loads $first [expr {$first + $per_group - 1}]]
+        }
     }
     set index 0
-    dict for {bin loads} $groups {
+    foreach loads $groups {
         set x 0
         set y 0
         foreach load $loads {
@@ -40,7 +52,7 @@ proc buffer_by_region {net master size level} {
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation [expr {$x / $n}] [expr {$y / $n}]
         $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $branch
         foreach load $loads {
@@ -54,9 +66,9 @@ proc buffer_by_region {net master size level} {
 }
 
 set scan_enable [[$block findBTerm scan_en] getNet]
-set leaves [buffer_by_region $scan_enable [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] 10 leaf]
-set branches [buffer_by_region $scan_enable [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] 45 branch]
-set trunk [buffer_by_region $scan_enable [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] 400 trunk]
+set leaves [buffer_by_region $scan_enable [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] 10 32 leaf]
+set branches [buffer_by_region $scan_enable [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] 45 32 branch]
+set trunk [buffer_by_region $scan_enable [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] 400 32 trunk]
 puts "scan_en: $leaves leaf, $branches branch and $trunk trunk buffers"
 detailed_placement
 
@@ -121,12 +133,16 @@ proc net_above {net} {
 
 # Hung on a leaf net, a macro's clock pin and its wire slowed that leaf by
 # 90 ps and gave 120 ps of slew, which the list buffer read paths lost. Each
-# macro gets its own buffer beside the pin instead. It is fed two levels
-# above the nearest leaf, so the macro is clocked one tree level (about
-# 30 ps) ahead of the registers around it. That time goes to the read paths,
-# which bind (list buffer 0 to the replay queue was -11.2 ps with the macro
-# on the leaf level), and to the hold of the macro inputs. The write paths
-# into the macros had over 50 ps to spare.
+# macro gets its own buffer beside the pin instead, fed from a net above the
+# nearest leaf, so that it is clocked ahead of the registers around it. That
+# time goes to the read paths and to the hold of the macro inputs, while the
+# write paths into the macros keep over 50 ps.
+#
+# A bank is fed two levels above its leaf, about one tree level (30 ps)
+# early. A list buffer is fed three levels above, because its read path into
+# the replay queue binds. Fed two levels above, list buffer 0 was still
+# clocked 32 ps after the queue registers, which missed by 11.9 ps after
+# routing (run 005).
 set sram_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach entry $macro_clocks {
     lassign $entry pin root
@@ -139,12 +155,15 @@ foreach entry $macro_clocks {
         }
     }
     set parent [net_above [net_above $nearest]]
+    if {[[[$pin getInst] getMaster] getName] eq "fakeram_256x128"} {
+        set parent [net_above $parent]
+    }
     set name "[[$pin getInst] getName]_clock"
     set buffer [odb::dbInst_create $block $sram_buffer $name]
     set box [$pin getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $branch

@@ -50,8 +50,12 @@ set track 0.048
 
 set bank_x0 [expr {$core_x + [snap $west_strip $site]}]
 set bank_x1 [expr {$bank_x0 + [snap [expr {$bank_width + $channel}] $site]}]
-set bank_y0 [snap [expr {$core_y + ($core_height - 2 * $bank_height) / 2}] $track]
-set bank_y1 [expr {$bank_y0 + $bank_height}]
+# The stacked banks stand 0.96 um (20 M4 tracks) apart. Abutted, the wire to
+# the lowest pin of the upper bank broke M4 spacing to the lower bank's
+# outline, which detailed routing could not mend.
+set bank_gap 0.96
+set bank_y0 [snap [expr {$core_y + ($core_height - 2 * $bank_height - $bank_gap) / 2}] $track]
+set bank_y1 [expr {$bank_y0 + $bank_height + $bank_gap}]
 
 # Banks 0 and 1 face east and banks 2 and 3 face west, into the bank channel.
 place_macro -macro_name [[find_macro fakeram_256x64 {position.*\[0\]}] getName] -location [list $bank_x0 $bank_y1] -orientation MY

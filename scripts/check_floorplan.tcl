@@ -94,13 +94,13 @@ foreach entry $expected {
     set y1 [um [$box yMax]]
     set centre [expr {$core_y + $core_height / 2}]
     switch $stack {
-        north {set y_ok [near $y0 $centre 0.2]}
-        south {set y_ok [near $y1 $centre 0.2]}
+        north {set y_ok [near $y0 [expr {$centre + 0.48}] 0.2]}
+        south {set y_ok [near $y1 [expr {$centre - 0.48}] 0.2]}
         middle {set y_ok [near [expr {($y0 + $y1) / 2}] $centre 0.2]}
     }
     check [expr {[$inst getOrient] eq $orient}] "[$inst getName] orientation [$inst getOrient] ($orient)"
     check [near $x [dict get $column_x $column] 0.06] [format "%s origin x %.3f (%.3f)" [$inst getName] $x [dict get $column_x $column]]
-    check $y_ok [format "%s spans y %.3f to %.3f, %s of the core centre %.3f" [$inst getName] $y0 $y1 $stack $centre]
+    check $y_ok [format "%s spans y %.3f to %.3f, %s of the core centre %.3f (banks 0.96 um apart)" [$inst getName] $y0 $y1 $stack $centre]
     check [expr {[$inst getPlacementStatus] in {FIRM FIXED LOCKED}}] "[$inst getName] is fixed"
     check [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}] \
         "[$inst getName] lies inside the core"
