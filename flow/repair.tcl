@@ -17,6 +17,12 @@ while {[gets $in line] >= 0} {
 }
 close $in
 
+# port buffers
+# Every signal port gets a buffer of its own, so that the top sees one
+# known load or driver at each pin. scan_en is held by case analysis, which
+# buffer_ports skips, and gets its tree in the clock-tree stage.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

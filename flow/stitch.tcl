@@ -102,7 +102,7 @@ lappend chains [loop_order [dict get $domains cfg_clk]]
 
 # stitch
 proc stitch {chain flops} {
-    global block
+    global block dbu
     if {[first_stage [lindex $flops end]]} {
         set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
     }
@@ -110,7 +110,15 @@ proc stitch {chain flops} {
         error "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
     }
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # Each scan_in port gets a buffer of its own, as every other port does.
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_${chain}_buffer"]
+    set box [$port getBBox]
+    $buffer setLocation [expr {[$box xMax] + 2 * $dbu}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm A] connect [$port getNet]
+    [$buffer findITerm Y] connect $previous
     foreach flop $flops {
         set scan_input [$flop findITerm SI]
         $scan_input disconnect
