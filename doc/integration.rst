@@ -13,28 +13,45 @@ floorplan in the plan.
 Views
 =====
 
-The repository's Makefile builds every view from its own checkout.
+The repository's Makefile builds every view from its own checkout. ``make
+gds`` writes the layout and ``make views`` the rest, into
+``build/flow/results/asap7/cuprite_ple/lanes6/`` and its ``views/`` folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 24 30 46
 
    * - View
+     - File
      - Contents
    * - GDS
-     - Layout of the block. The SRAM macros appear as their abstract, since
-       the kit has no layout for them.
+     - ``6_final.gds``
+     - Layout of the block. The SRAM macros are empty cells, since the kit
+       has no layout for them.
    * - LEF
+     - ``views/cuprite_ple.lef``
      - Outline, signal pins on M4, supply pins on M9 and routing
        obstructions.
    * - Liberty, SS and FF
-     - Timing models of the block at the slow and fast corners.
+     - ``views/cuprite_ple_slow.lib``, ``views/cuprite_ple_fast.lib``
+     - Timing models at the slow and fast corners, each written in a session
+       with only its own corner loaded. The clock ports carry no driving
+       cell, so the top counts its own clock driver once.
    * - Netlist
-     - Final Verilog netlist with scan chains.
+     - ``views/cuprite_ple.v``
+     - Final Verilog netlist with scan chains, without taps and fillers.
    * - SPEF
-     - Extracted parasitics of the final routing.
+     - ``views/cuprite_ple_slow.spef``, ``views/cuprite_ple_fast.spef``
+     - Extracted parasitics of the final routing. The kit has one set of
+       extraction rules, so the two files hold the same wires.
    * - SDC
-     - Constraints for the modes ``func`` and ``shift``.
+     - ``views/cuprite_ple.sdc``, ``constraints/shift.sdc``
+     - Constraints for the mode ``func`` as the tools read them, and the
+       mode ``shift`` as written.
+
+The Liberty models are single-value timing models. They leave out the 5%
+derates, which the top applies itself, and still count the SDC's driving
+cells on the data inputs.
 
 
 Pins and placement
@@ -42,7 +59,8 @@ Pins and placement
 
 The pair lanes 0 to 3 sit on the east edge from north to south, 122 pins each in
 a band of about 31 um. The fill port, register port, clocks, resets and scan
-ports sit on the west edge. Signal pins are on M4. The block routes its
+ports sit on the west edge, the register port north of the position banks.
+Signal pins are on M4. The block routes its
 signals on M2 to M7 and its power on M8 and M9, so chip signals do not cross
 it. A copy is never mirrored east to west, because its pair pins have to face
 its cluster.

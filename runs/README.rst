@@ -2,11 +2,13 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at the slow corner in
-mode ``func`` with ideal clocks, the 5% derates (10% on the SRAM macros), the
-28 ps setup uncertainty and scan flops in. Hold is the worst fast-corner hold
-slack before any hold repair. Area is standard cells without taps, in um2.
-No run has reached detailed routing yet, so the DRC column is empty. Hold in
-run 004 is after hold repair with propagated clocks.
+mode ``func`` with the 5% derates (10% on the SRAM macros), the 28 ps setup
+uncertainty and scan flops in. Up to run 003 the clocks are ideal and hold is
+the worst fast-corner hold slack before any hold repair. From run 004 the
+clocks are propagated and hold is after repair, and from run 005 both come
+from the sign-off command on extracted parasitics. Area is standard cells
+without taps and fill, in um2. DRC counts the router's markers in the
+sign-off command's check of the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -69,5 +71,17 @@ run 004 is after hold repair with propagated clocks.
      - 8,766
      - 68,830
 
+   * - 005 main
+     - e214c14
+     - 6
+     - GDS, whole sign-off run (FAIL)
+     - -11.9
+     - -0.11
+     - +3.0
+     - 0
+     - 2
+     - 8,163
+     - 60,118
+
 Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``,
-``003-trial-lanes10.rst``, ``004-trial-cts-grt.rst``.
+``003-trial-lanes10.rst``, ``004-trial-cts-grt.rst``, ``005-route.rst``.
