@@ -1,8 +1,9 @@
-# Filler, detailed routing, final database and GDS
+# Filler, detailed routing, ECO, final database and GDS
 
-.PHONY: route final gds scan-shift-final
+.PHONY: route eco final gds scan-shift-final
 
 route: $(RESULTS)/5_3_route.odb
+eco: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
@@ -12,7 +13,11 @@ $(RESULTS)/5_2_fill.odb: $(RESULTS)/5_1_grt.odb flow/fill.tcl
 $(RESULTS)/5_3_route.odb: $(RESULTS)/5_2_fill.odb flow/detail_route.tcl
 	$(call stage,detail_route,5_3_route)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_3_route.odb flow/final.tcl flow/figures.tcl
+# scripted ECO on the routed database
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_route.odb flow/eco.tcl
+	$(call stage,eco,5_4_eco)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb flow/final.tcl flow/figures.tcl
 	$(call stage,final,6_final)
 
 # The flow's own merge streams 6_final.def with the kit's cell GDS. The SRAM

@@ -92,7 +92,12 @@ the flow's platform folder; no kit file is copied here.
 | `make synth`, `floorplan`, `place`, `repair` | flow stages into `build/flow`, each from the previous stage's database |
 | `make bitslice-report`, `report-shift`, `image` | bit-slice distance report, shift-mode timing, placement picture |
 | `make stitch`, `scan-shift`, `xcheck` | scan stitching after repair, the scan shift simulation, the four-state simulation |
-| `make cts`, `global-route` | clock trees with hold repair, and global routing (trial stages) |
+| `make cts`, `global-route` | clock trees with timing repair, and global routing with repair |
+| `make route`, `final`, `gds` | fillers and detailed routing, the final database with extracted timing, and the GDS |
+| `make views` | LEF, Liberty and SPEF for each corner, netlist and SDC, in `build/flow/results/asap7/cuprite_ple/lanes6/views` |
+| `make check-final` | the project's checks on the final database: SLVT share, outline, bit-slice sites, utilization and port-register clocks |
+| `make scan-shift-final` | the scan shift simulation on the final netlist |
+| `make signoff` | every stage from a clean checkout to GDS, the views, the whole sign-off run and the project's own checks (hours, outside CI) |
 | `make trial-bench LANES=10 CASE=r2_pointer_l10` | the testbench on one case at another lane count |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` (`--check` compares) |
 | `signoff run signoff/cuprite_ple.toml` | the whole sign-off run |
@@ -110,7 +115,7 @@ missing and calls `make ci`.
 | `tests/cases/` | generated test inputs |
 | `constraints/` | SDC for modes `func` and `shift` |
 | `flow/` | ORFS settings and the project's stage scripts |
-| `scripts/` | CI and the floorplan check |
+| `scripts/` | CI, `make signoff`, the floorplan and final checks, the scan and four-state simulations |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `doc/` | plan, interface specification, design review, integration notes |
 | `runs/` | run table and records |
