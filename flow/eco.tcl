@@ -1,6 +1,7 @@
 # ECO on the routed database
-# Cells that the routed block still needs go in here, with the rest of the
-# placement held and only the touched nets routed again.
+# Cells that the routed block still needs go in here, and timing is
+# repaired on the extracted wires, with the rest of the placement held and
+# only the touched nets routed again.
 source $::env(PROJECT_FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
 load_stage [results 5_3_route.odb]
@@ -9,6 +10,33 @@ source $::env(FASTROUTE_TCL)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set touched {}
+
+# Timing repair reads the routed wires, extracted in a session of its own.
+# Extracted here, the wires lost the router's patches, and the ECO's
+# detailed routing then began with two million markers.
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [results 5_3_route.spef]
+}
+
+# each signal net's pins and their places, and each cell's master
+proc net_shapes {} {
+    set shapes [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+        }
+        dict set shapes [$net getName] [lsort $pins]
+    }
+    return $shapes
+}
+set shapes_before [net_shapes]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 global_route -start_incremental
 remove_fillers
@@ -35,13 +63,24 @@ foreach iterm [$port_net getITerms] {
 [$buffer findITerm Y] connect $driven
 lappend touched $port_net $driven
 
-# Only the new cells move in legalization.
+# repair on extracted wires
+# Extraction found slew over the 320 ps limit on 54 pins of long replay
+# and gather nets, and six pair0_ready paths into the skid buffer 12.6 ps
+# short (run 006), which global-route estimates had not shown. Hold is
+# repaired again after the setup fixes, with the delay cells free.
+repair_design
+repair_timing -setup -setup_margin 5 -skip_last_gasp -max_iterations 300
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+
+# Only new and resized cells move in legalization.
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ne $buffer} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
 }
 detailed_placement
 foreach inst $held {
@@ -51,8 +90,16 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# The old wires of the touched nets end on pins that have moved to other
-# nets, so they are taken out and routed again.
+# Every net whose pins changed or moved is taken off its old wires and
+# routed again.
+set shapes_after [net_shapes]
+dict for {name pins} $shapes_after {
+    if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {$net ni $touched} {
+        lappend touched $net
+    }
+}
 foreach net $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -13,8 +13,11 @@ $(RESULTS)/5_2_fill.odb: $(RESULTS)/5_1_grt.odb flow/fill.tcl
 $(RESULTS)/5_3_route.odb: $(RESULTS)/5_2_fill.odb flow/detail_route.tcl
 	$(call stage,detail_route,5_3_route)
 
-# scripted ECO on the routed database
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_route.odb flow/eco.tcl
+# scripted ECO on the routed database, with its parasitics
+$(RESULTS)/5_3_route.spef: $(RESULTS)/5_3_route.odb flow/extract.tcl
+	$(call stage,extract,5_3_extract)
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_route.odb $(RESULTS)/5_3_route.spef flow/eco.tcl
 	$(call stage,eco,5_4_eco)
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb flow/final.tcl flow/figures.tcl

@@ -1,0 +1,10 @@
+# Parasitics of the routed database, for the ECO stage
+# Extraction drops the router's patches from the wires in memory, so it runs
+# in a session of its own that writes no database.
+source $::env(PROJECT_FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+load_stage [results 5_3_route.odb]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [results 5_3_route.spef]
