@@ -601,7 +601,9 @@ array takes what is left of the core width.
        pins.
 
 The sum is 6.00 + 49.44 + 67.962 + 49.44 + 12.00 = 184.842 um. The stacked
-banks are 84 um tall and the list buffers 84 um. Each macro column is centered
+banks are 84.96 um tall, two banks of 42 um standing 0.96 um apart, and the
+list buffers 84 um. Abutted, the wire to the lowest pin of an upper bank
+broke M4 spacing to the bank below (run 005). Each macro column is centered
 with 24 um of rows above and below it. Every macro has a 2 um halo, which
 leaves 12 um of placeable width in each channel. The macros block M1 to M4
 only, so the broadcast, the bank addresses and the crossbar route over them on

@@ -83,5 +83,18 @@ sign-off command's check of the routed database.
      - 8,163
      - 60,118
 
+   * - 006 main
+     - e214c14
+     - 6
+     - GDS after the ECO stage, whole sign-off run (OPEN, slew)
+     - +11.4
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 8,216
+     - 60,784
+
 Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``,
-``003-trial-lanes10.rst``, ``004-trial-cts-grt.rst``, ``005-route.rst``.
+``003-trial-lanes10.rst``, ``004-trial-cts-grt.rst``, ``005-route.rst``,
+``006-eco.rst``.

@@ -6,76 +6,93 @@ banks with a cell group; on a rebuild step a filter array of LANES lanes tests
 every home atom against every loaded atom and a compactor packs the survivors
 into two list buffers; on every step the replay reads the list back, fetches
 positions and sends four pairs a cycle to the force pipelines. It is one flat
-ASAP7 macro with six SRAM macros, closed at 941 ps (1.0625 GHz) at the slow
-corner, and it is built at LANES = 6.
+ASAP7 macro with six SRAM macros, built for 941 ps (1.0625 GHz) at the slow
+corner, at LANES = 6.
 
-![Placement at LANES 6, run 002](runs/002-lanes6-placement.png)
+![Routed layout, run 006, power grid hidden](runs/006-final-layout.png)
 
-**Status: not signed off.** The block is placed and repaired, and its scan
-chains are stitched. A first clock-tree trial (run 004) reads -11.2 ps setup
-and +17.3 ps hold, and its global route overflows beside bank 0. Routing, GDS
-and the whole sign-off run are not done yet. The figures below
-come from the RTL of commit 3bdf67a (neighbor reuse in the replay), run 002 in
-`runs/` for the layout and the bench of commit cc0d721 and later for function.
+**Status: not signed off.** The whole sign-off run of run 006 passes every
+check but one. Slew on 22 pins of one gather net is over the 320 ps limit
+(342 ps at SS), and that miss stands in `signoff/pending`, so the verdict is
+SIGNOFF OPEN. The RTL is frozen at commit e214c14, and the outline is fixed
+at a die of 187.002 x 134.73 um and a core of 184.842 x 132.03 um (1.4:1).
+`make signoff` has run once from a clean checkout through GDS, the hand-off
+views, the whole sign-off run and the project's own checks (run 005). Run 006
+carries the fixes that run called for, with a scripted ECO stage on the
+routed database, and was built in the working tree from the scripts of
+commit 229b44b. The layout and timing figures below come from run 006, and
+the function figures from the sign-off command's bench on the same RTL.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| main clock, slow corner, `func` | 941 ps, 5% OCV, 28 ps setup uncertainty | WNS +3.6 ps after placement repair, -40.5 ps at global placement (ideal clocks) | run 002 |
-| hold at SS and FF | not negative | -7.8 ps at the fast corner before hold repair (ideal clocks) | run 002 |
-| scan shift, `shift` | 100 MHz | setup +232.3 ps, hold -7.8 ps (ideal clocks, placement) | run 002, `make report-shift` |
-| size | about 50,000 placed cells, at most 100,000 | 59,896 synthesized, 57,914 placed (taps and fill left out) | run 002 |
-| outline | 1.4:1 at 56% starting utilization | 184.842 x 132.03 um, 55.7% from the scan netlist | run 002 |
-| Vt mix | SLVT at most 28% of cells | 13.6% | run 002 |
-| bit-slice registers | within 2 um of their sites | 3,053 registers, largest distance 0.000 um after repair | run 002 |
+| main clock, `func` | 941 ps at SS, 5% OCV, 28 ps setup uncertainty | setup +11.4 ps, extracted (list buffer 0 to the replay queue) | run 006, `signoff` |
+| hold at SS and FF | not negative, 8 ps uncertainty | +23.2 ps at SS, +5.3 ps at FF | run 006, `signoff` |
+| scan shift, `shift` | 100 MHz | setup +178.9 ps, hold +5.3 ps at FF | run 006, `signoff` |
+| port budgets and port-register skew | 515 ps fill, 375 ps pairs, 2.5 ns control; registers within 5% of the period of their mean | every port budget as specified; port registers 46.6 ps from their mean at SS (bar 47.05 ps) | run 006, `signoff` |
+| size | about 50,000 placed cells, at most 100,000 | 59,890 synthesized, 60,784 placed (taps and fill left out) | run 006 |
+| outline | 1.4:1 at 56% starting utilization | 184.842 x 132.03 um core, 55.7% from the scan netlist, 57.2% with taps after routing | run 006, `make check-final` |
+| Vt mix | SLVT at most 28% of cells | 13.5% | run 006, `make check-final` |
+| bit-slice registers | within 2 um of their sites | 3,053 registers, largest distance 0.000 um on the final database | run 006, `make check-final` |
+| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | run 006, `signoff` |
+| routing, antennas | clean | 0 router markers, 0 opens and shorts, no antenna violation (the kit has no antenna rules) | run 006, `signoff` |
+| DRC, LVS | no class of error beyond a stock block's | 258 rules of the kit's DRC deck pass; LVS traced clean (the kit has no LVS deck) | run 006, `signoff` |
+| static IR drop | 2% per rail, 5 mW per SRAM macro | 1.19% on VSS, 1.15% on VDD (estimate) | run 006, `signoff` |
+| power | | 55.7 mW, 48.0 mW of it in the SRAM macros, on the workload at TT (estimate) | run 006, `signoff` |
 | build throughput | at least 0.95 x LANES pairs a cycle | 5.9825 at LANES 6 (0.997 per lane) | bench `test=workload` |
 | replay throughput | at least 3.8 pairs a cycle | 3.8652 | bench `test=workload` |
 | replay latency | at most 6 cycles | 6 | bench `test=workload`, `test=review` |
-| coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 100% | `signoff --only mutants` |
-| constraints and taps | `signoff --early` | PARTIAL, every check run passed | placed database of run 002 |
-| scan | 16 chains on clk, one on cfg_clk | 16 chains of 478 or 479 flops and one of 85, flushed by `make scan-shift` | placed database of run 002 |
+| coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | `signoff`, coverage |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | `signoff`, mutants |
+| equivalence, RTL match, crossings | proved | final netlist proved equal to the synthesized netlist and to the RTL; every crossing listed and of its scheme | run 006, `signoff` |
+| gate-level simulation | bench passes on both netlists | passes, every bench run on both netlists from three random starts and all ones | run 006, `signoff` |
+| scan | 16 chains on clk, one on cfg_clk | 16 chains of 478 or 479 flops and one of 85, flushed on the final netlist by `make scan-shift-final` | run 006 |
 | four-state check | no control output unknown after reset | 1,638 samples, none unknown (`make xcheck`) | RTL |
-| floorplan density | | 11.9% west, 14.8% bank pair, 53.7% lane array, 43.1% list pair, 50.7% east | run 002 |
-| static IR drop | 2% per rail, 5 mW per SRAM macro (estimate) | not measured yet | |
-| routing, DRC, LVS, antennas, power | sign-off clean | not run yet | |
 
 Figures that pass through an SRAM macro rest on the kit's typical-only view
-with a 10% derate, so they are estimates.
+with a 10% derate, so they are estimates, and so are power and IR drop,
+which take 5 mW for each SRAM macro.
 
 ## What is closed and what is open
 
 Closed: the specification and interface documents with the review table, the
-bit-exact reference model with its generated cases, the full RTL at LANES 6,
-the self-checking testbench (ten runs, about 4 s), `signoff --only
-lock,design,bench,coverage,mutants`, constraints for `func` and `shift`, and
-the flow through synthesis, floorplan, scan flop swap, macros, pins, power
-grid, taps, bit-slice placement, global placement and repair, with the
-floorplan check and `signoff --early` in CI.
-
-Also closed: scan chains stitched by placement with the shift simulation, the
-four-state simulation in CI, and trial benches at LANES 8 and 10
-(`make trial-bench`), in which the R2 pointer cases pass word by word.
+bit-exact reference model with its generated cases, the full RTL at LANES 6
+(frozen at commit e214c14), the self-checking testbench (ten runs), the
+constraints for `func` and `shift`, and the flow through synthesis, scan flop
+swap, floorplan, macros, pins, power grid, taps, bit-slice placement, global
+placement, repair, scan stitching, clock trees, global and detailed routing,
+fill, a scripted ECO stage, the final database, GDS and the hand-off views
+(LEF, Liberty and SPEF for each corner, netlist, SDC). CI runs the model
+checks, the four-state simulation, `signoff --only
+lock,design,bench,coverage,mutants`, the flow through global placement with
+the floorplan check, and `signoff --early`. `make signoff` rebuilds all of it
+from a clean checkout and runs the sign-off command and the project's own
+checks (scan shift on the final netlist, four-state simulation, SLVT share,
+outline, utilization, bit-slice sites, port-register clocks), each of which
+was seen to fail on a damaged input.
 
 Open:
-- The clock-tree stage (`make cts`, run 004) is a first trial: setup misses by
-  11.2 ps, hold repair adds about 9,000 buffers, and global routing overflows
-  (95) in the west strip beside bank 0, where hold buffers crowd. The fixes
-  are listed in the run record.
-- No routing, GDS or whole sign-off run yet, so `signoff/pending` lists every
-  check that needs the routed database.
-- Three mutants survive within the bars. Two cannot reach the ports at LANES 6
-  (a lost reset of the broadcast's home load, and a home-set write enable that
-  is only wrong for a bank that lane 1 never loads from). The third only delays
-  the gather's realignment after a replay whose pair count is not a multiple of
-  four, which changes timing and not data.
-- Review findings on the replay's load rule: a group change costs up to
-  ceil(LANES/4) + 3/4 cycles, and no directed case yet replays a second GROUP
-  right after the first group's single pair. See the design review.
-- The gather's neighbor reuse registers are not yet placed by the bit-slice
-  script.
-- The bank columns are left mostly empty by the placer.
+- Slew on one gather net (a BUFx10 with 72 loads) is over the limit on 22
+  pins. It was over before the ECO as well, and the ECO's `repair_design`
+  fixed four other nets but did not flag this one. The cause is not found
+  yet. The next ECO round repairs slew again on extracted wires.
+- Port registers sit 46.6 ps from their mean at SS, against a bar of
+  47.05 ps. The outlier is one skid register that the tree builder hung on
+  a shallow leaf of the gather's gated tree, 47 ps ahead of the mean.
+- Run 006 has not been rebuilt from a clean checkout. Only run 005 has, and
+  it passed all but the misses that run 006 fixed.
+- Two mutants survive within the bars and cannot reach the ports at
+  LANES 6: a lost reset of the broadcast's home load, and a home-set write
+  enable that is only wrong for a bank that lane 1 never loads from. A test
+  that holds an old-group pair on that lane behind a slow lane while the
+  next group loads might still reach the second one; none is written yet.
+- A group change costs up to ceil(LANES/4) + 3/4 cycles under the replay's
+  load rule (design review, row A2).
+- The gather's skid entries and neighbor reuse registers are not placed by
+  the bit-slice script, and the bank columns are left mostly empty by the
+  placer.
+- The flow's stage reuse goes by file dates, not content.
 
 ## Tools
 
@@ -93,7 +110,7 @@ the flow's platform folder; no kit file is copied here.
 | `make bitslice-report`, `report-shift`, `image` | bit-slice distance report, shift-mode timing, placement picture |
 | `make stitch`, `scan-shift`, `xcheck` | scan stitching after repair, the scan shift simulation, the four-state simulation |
 | `make cts`, `global-route` | clock trees with timing repair, and global routing with repair |
-| `make route`, `final`, `gds` | fillers and detailed routing, the final database with extracted timing, and the GDS |
+| `make route`, `eco`, `final`, `gds` | fillers and detailed routing, the scripted ECO on the routed database (port buffer, repair on extracted wires), the final database with extracted timing, and the GDS |
 | `make views` | LEF, Liberty and SPEF for each corner, netlist and SDC, in `build/flow/results/asap7/cuprite_ple/lanes6/views` |
 | `make check-final` | the project's checks on the final database: SLVT share, outline, bit-slice sites, utilization and port-register clocks |
 | `make scan-shift-final` | the scan shift simulation on the final netlist |
