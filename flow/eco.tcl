@@ -73,6 +73,50 @@ repair_timing -setup -setup_margin 5 -skip_last_gasp -max_iterations 300
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
+# long nets over the slew limit
+# repair_design left one gather net of 72 loads at 342 ps against the
+# 320 ps limit on the extracted wires (run 006). Each net with a load over
+# 300 ps at either corner gets a second buffer, placed among the farther
+# half of its loads, which it then drives.
+set slow_nets [dict create]
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= 300.0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    dict set slow_nets [[$iterm getNet] getName] 1
+}
+set split_buffer [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+foreach name [dict keys $slow_nets] {
+    set net [$block findNet $name]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    }
+    set far [lrange [lsort -integer -index 3 $loads] [expr {[llength $loads] / 2}] end]
+    set x 0
+    set y 0
+    foreach load $far {
+        incr x [lindex $load 1]
+        incr y [lindex $load 2]
+    }
+    set split_name "[string map {/ _} $name]_split"
+    set split_cell [odb::dbInst_create $block $split_buffer $split_name]
+    $split_cell setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $split_cell setPlacementStatus PLACED
+    set far_net [odb::dbNet_create $block ${split_name}_net]
+    foreach load $far {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $far_net
+    }
+    [$split_cell findITerm A] connect $net
+    [$split_cell findITerm Y] connect $far_net
+    puts "eco: $name, [llength $loads] loads, the farther [llength $far] moved behind $split_name"
+}
+puts "eco: [dict size $slow_nets] nets split for slew"
+
 # Only new and resized cells move in legalization.
 set held {}
 foreach inst [$block getInsts] {

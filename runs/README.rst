@@ -95,6 +95,18 @@ sign-off command's check of the routed database.
      - 8,216
      - 60,784
 
+   * - 007 ECO
+     - e214c14
+     - 6
+     - GDS after the ECO with slew splits, whole sign-off run (SIGNOFF PASS)
+     - +11.4
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 8,216
+     - 60,787
+
 Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``,
 ``003-trial-lanes10.rst``, ``004-trial-cts-grt.rst``, ``005-route.rst``,
-``006-eco.rst``.
+``006-eco.rst``, ``007-eco-slew.rst``.

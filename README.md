@@ -9,45 +9,45 @@ positions and sends four pairs a cycle to the force pipelines. It is one flat
 ASAP7 macro with six SRAM macros, built for 941 ps (1.0625 GHz) at the slow
 corner, at LANES = 6.
 
-![Routed layout, run 006, power grid hidden](runs/006-final-layout.png)
+![Routed layout, run 007, power grid hidden](runs/007-final-layout.png)
 
-**Status: not signed off.** The whole sign-off run of run 006 passes every
-check but one. Slew on 22 pins of one gather net is over the 320 ps limit
-(342 ps at SS), and that miss stands in `signoff/pending`, so the verdict is
-SIGNOFF OPEN. The RTL is frozen at commit e214c14, and the outline is fixed
-at a die of 187.002 x 134.73 um and a core of 184.842 x 132.03 um (1.4:1).
-`make signoff` has run once from a clean checkout through GDS, the hand-off
-views, the whole sign-off run and the project's own checks (run 005). Run 006
-carries the fixes that run called for, with a scripted ECO stage on the
-routed database, and was built in the working tree from the scripts of
-commit 229b44b. The layout and timing figures below come from run 006, and
-the function figures from the sign-off command's bench on the same RTL.
+**Status: not signed off.** On run 007 the whole sign-off run ends SIGNOFF
+PASS, and `signoff/pending` is empty. The block still counts as not signed
+off, because run 007 was built in the working tree. The one `make signoff`
+from a clean checkout (run 005) predates the fixes of runs 006 and 007. A
+clean `make signoff` at this commit is the step that remains. The RTL is
+frozen at commit e214c14, and the outline is fixed at a die of 187.002 x
+134.73 um and a core of 184.842 x 132.03 um (1.4:1). The layout and timing
+figures below come from run 007, built with the scripts of the commit that
+records it. Its stages up to detailed routing are those of run 006. The
+function figures come from the sign-off command's bench on the same RTL.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| main clock, `func` | 941 ps at SS, 5% OCV, 28 ps setup uncertainty | setup +11.4 ps, extracted (list buffer 0 to the replay queue) | run 006, `signoff` |
-| hold at SS and FF | not negative, 8 ps uncertainty | +23.2 ps at SS, +5.3 ps at FF | run 006, `signoff` |
-| scan shift, `shift` | 100 MHz | setup +178.9 ps, hold +5.3 ps at FF | run 006, `signoff` |
-| port budgets and port-register skew | 515 ps fill, 375 ps pairs, 2.5 ns control; registers within 5% of the period of their mean | every port budget as specified; port registers 46.6 ps from their mean at SS (bar 47.05 ps) | run 006, `signoff` |
-| size | about 50,000 placed cells, at most 100,000 | 59,890 synthesized, 60,784 placed (taps and fill left out) | run 006 |
-| outline | 1.4:1 at 56% starting utilization | 184.842 x 132.03 um core, 55.7% from the scan netlist, 57.2% with taps after routing | run 006, `make check-final` |
-| Vt mix | SLVT at most 28% of cells | 13.5% | run 006, `make check-final` |
-| bit-slice registers | within 2 um of their sites | 3,053 registers, largest distance 0.000 um on the final database | run 006, `make check-final` |
-| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | run 006, `signoff` |
-| routing, antennas | clean | 0 router markers, 0 opens and shorts, no antenna violation (the kit has no antenna rules) | run 006, `signoff` |
-| DRC, LVS | no class of error beyond a stock block's | 258 rules of the kit's DRC deck pass; LVS traced clean (the kit has no LVS deck) | run 006, `signoff` |
-| static IR drop | 2% per rail, 5 mW per SRAM macro | 1.19% on VSS, 1.15% on VDD (estimate) | run 006, `signoff` |
-| power | | 55.7 mW, 48.0 mW of it in the SRAM macros, on the workload at TT (estimate) | run 006, `signoff` |
+| main clock, `func` | 941 ps at SS, 5% OCV, 28 ps setup uncertainty | setup +11.4 ps, extracted (list buffer 0 to the replay queue) | run 007, `signoff` |
+| hold at SS and FF | not negative, 8 ps uncertainty | +23.2 ps at SS, +6.8 ps at FF | run 007, `signoff` |
+| scan shift, `shift` | 100 MHz | setup +178.9 ps, hold +6.8 ps at FF | run 007, `signoff` |
+| port budgets and port-register skew | 515 ps fill, 375 ps pairs, 2.5 ns control; registers within 5% of the period of their mean | every port budget as specified; port registers 46.6 ps from their mean at SS (bar 47.05 ps) | run 007, `signoff` |
+| size | about 50,000 placed cells, at most 100,000 | 59,890 synthesized, 60,787 placed (taps and fill left out) | run 007 |
+| outline | 1.4:1 at 56% starting utilization | 184.842 x 132.03 um core, 55.7% from the scan netlist, 57.2% with taps after routing | run 007, `make check-final` |
+| Vt mix | SLVT at most 28% of cells | 13.5% | run 007, `make check-final` |
+| bit-slice registers | within 2 um of their sites | 3,053 registers, largest distance 0.000 um on the final database | run 007, `make check-final` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over, worst slew 290 ps against 320 | run 007, `signoff` |
+| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | run 007, `signoff` |
+| routing, antennas | clean | 0 router markers, 0 opens and shorts, no antenna violation (the kit has no antenna rules) | run 007, `signoff` |
+| DRC, LVS | no class of error beyond a stock block's | 258 rules of the kit's DRC deck pass; LVS traced clean (the kit has no LVS deck) | run 007, `signoff` |
+| static IR drop | 2% per rail, 5 mW per SRAM macro | 1.19% on VSS, 1.15% on VDD (estimate) | run 007, `signoff` |
+| power | | 55.7 mW, 48.0 mW of it in the SRAM macros, on the workload at TT (estimate) | run 007, `signoff` |
 | build throughput | at least 0.95 x LANES pairs a cycle | 5.9825 at LANES 6 (0.997 per lane) | bench `test=workload` |
 | replay throughput | at least 3.8 pairs a cycle | 3.8652 | bench `test=workload` |
 | replay latency | at most 6 cycles | 6 | bench `test=workload`, `test=review` |
 | coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | `signoff`, coverage |
 | mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | `signoff`, mutants |
-| equivalence, RTL match, crossings | proved | final netlist proved equal to the synthesized netlist and to the RTL; every crossing listed and of its scheme | run 006, `signoff` |
-| gate-level simulation | bench passes on both netlists | passes, every bench run on both netlists from three random starts and all ones | run 006, `signoff` |
-| scan | 16 chains on clk, one on cfg_clk | 16 chains of 478 or 479 flops and one of 85, flushed on the final netlist by `make scan-shift-final` | run 006 |
+| equivalence, RTL match, crossings | proved | final netlist proved equal to the synthesized netlist and to the RTL; every crossing listed and of its scheme | run 007, `signoff` |
+| gate-level simulation | bench passes on both netlists | passes, every bench run on both netlists from three random starts and all ones | run 007, `signoff` |
+| scan | 16 chains on clk, one on cfg_clk | 16 chains of 478 or 479 flops and one of 85, flushed on the final netlist by `make scan-shift-final` | run 007 |
 | four-state check | no control output unknown after reset | 1,638 samples, none unknown (`make xcheck`) | RTL |
 
 Figures that pass through an SRAM macro rest on the kit's typical-only view
@@ -73,20 +73,18 @@ outline, utilization, bit-slice sites, port-register clocks), each of which
 was seen to fail on a damaged input.
 
 Open:
-- Slew on one gather net (a BUFx10 with 72 loads) is over the limit on 22
-  pins. It was over before the ECO as well, and the ECO's `repair_design`
-  fixed four other nets but did not flag this one. The cause is not found
-  yet. The next ECO round repairs slew again on extracted wires.
 - Port registers sit 46.6 ps from their mean at SS, against a bar of
   47.05 ps. The outlier is one skid register that the tree builder hung on
   a shallow leaf of the gather's gated tree, 47 ps ahead of the mean.
-- Run 006 has not been rebuilt from a clean checkout. Only run 005 has, and
-  it passed all but the misses that run 006 fixed.
-- Two mutants survive within the bars and cannot reach the ports at
-  LANES 6: a lost reset of the broadcast's home load, and a home-set write
-  enable that is only wrong for a bank that lane 1 never loads from. A test
-  that holds an old-group pair on that lane behind a slow lane while the
-  next group loads might still reach the second one; none is written yet.
+- Runs 006 and 007 have not been rebuilt from a clean checkout. Only run 005
+  has, and it passed all but the misses that runs 006 and 007 fixed.
+- Hold at FF is +6.8 ps, and setup at SS +11.4 ps, on extracted wires with
+  the SRAMs' typical-only views.
+- Two mutants survive within the bars. A lost reset of the broadcast's home
+  load cannot reach the ports at LANES 6. A home-set write enable stuck at 1
+  for bank 0 is reached by no current case. A test that holds an old-group
+  pair on lane 1 behind a slow lane while the next group loads might reach
+  it, and none is written yet.
 - A group change costs up to ceil(LANES/4) + 3/4 cycles under the replay's
   load rule (design review, row A2).
 - The gather's skid entries and neighbor reuse registers are not placed by
