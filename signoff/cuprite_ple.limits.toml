@@ -97,3 +97,10 @@ min = 3.8
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 6
+
+# Outline, fixed at RTL freeze: a 1.4:1 core at 56% starting utilization
+# (core 184.842 x 132.030 um, die 187.002 x 134.730 um).
+[[goal]]
+figure = "die_area_um2"
+min = 25194.7
+max = 25194.9
