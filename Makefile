@@ -25,6 +25,30 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 # run one of our stage scripts in the flow's environment
 stage = $(ORFS) run RUN_SCRIPT=$(abspath flow/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 
+# stage stamps
+# A stage reruns when the content of its inputs changes, not their dates, so
+# a fresh checkout over an intact build/ reruns nothing. Its stamp holds the
+# make settings, the sha256 of every file the stage reads and the lines of
+# the stamps upstream, which stand for the upstream database. The stamp is
+# rewritten only when that text changes.
+STAMPS = $(RESULTS)/stamps
+STAGE_INPUTS = flow/config.mk flow/load.tcl constraints/func.sdc
+
+.PHONY: FORCE
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ echo "LANES=$(LANES)"; \
+	    echo "NUM_CORES=$(NUM_CORES)"; \
+	    echo "DONT_USE=$(DONT_USE)"; \
+	    $(if $(filter $(STAMPS)/%,$^),cat $(filter $(STAMPS)/%,$^);) \
+	    sha256sum $(filter-out FORCE $(STAMPS)/%,$^); } > $@.new
+	@LC_ALL=C sort -u -o $@.new $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# A stage that fails may have written its database already, so it drops its
+# stamp and runs again next time.
+forget = rm -f $(filter $(STAMPS)/%,$^); exit 1
+
 .PHONY: synth floorplan place repair bitslice-report report-shift trial-bench ci ci-flow check-floorplan image clean-flow signoff
 
 synth: $(RESULTS)/1_synth.odb
@@ -44,37 +68,60 @@ signoff:
 	bash scripts/signoff.sh
 
 # synthesis
-$(RESULTS)/1_synth.odb: $(wildcard rtl/*.v) flow/config.mk constraints/func.sdc
-	$(ORFS) synth
+# The flow's own synth target goes by dates, so its results are cleared
+# first to make it run whenever our stamp has changed.
+$(RESULTS)/1_synth.odb: $(STAMPS)/1_synth.sha
+	$(ORFS) clean_synth
+	$(ORFS) synth || { $(forget); }
+
+$(STAMPS)/1_synth.sha: $(wildcard rtl/*.v) flow/config.mk constraints/func.sdc
 
 # floorplan
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb flow/floorplan.tcl flow/load.tcl
-	$(call stage,floorplan,2_1_floorplan)
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/2_1_floorplan.sha
+	$(call stage,floorplan,2_1_floorplan) || { $(forget); }
 
-$(RESULTS)/2_2_scan.odb: $(RESULTS)/2_1_floorplan.odb flow/scan.tcl
-	$(call stage,scan,2_2_scan)
+$(STAMPS)/2_1_floorplan.sha: $(STAMPS)/1_synth.sha flow/floorplan.tcl $(STAGE_INPUTS)
 
-$(RESULTS)/2_3_macros.odb: $(RESULTS)/2_2_scan.odb flow/macros.tcl
-	$(call stage,macros,2_3_macros)
+$(RESULTS)/2_2_scan.odb: $(RESULTS)/2_1_floorplan.odb $(STAMPS)/2_2_scan.sha
+	$(call stage,scan,2_2_scan) || { $(forget); }
 
-$(RESULTS)/2_4_pins.odb: $(RESULTS)/2_3_macros.odb flow/pins.tcl
-	$(call stage,pins,2_4_pins)
+$(STAMPS)/2_2_scan.sha: $(STAMPS)/2_1_floorplan.sha flow/scan.tcl $(STAGE_INPUTS)
 
-$(RESULTS)/2_5_taps.odb: $(RESULTS)/2_4_pins.odb flow/taps.tcl
-	$(call stage,taps,2_5_taps)
+$(RESULTS)/2_3_macros.odb: $(RESULTS)/2_2_scan.odb $(STAMPS)/2_3_macros.sha
+	$(call stage,macros,2_3_macros) || { $(forget); }
 
-$(RESULTS)/2_6_pdn.odb: $(RESULTS)/2_5_taps.odb flow/pdn.tcl
-	$(call stage,pdn,2_6_pdn)
+$(STAMPS)/2_3_macros.sha: $(STAMPS)/2_2_scan.sha flow/macros.tcl $(STAGE_INPUTS)
+
+$(RESULTS)/2_4_pins.odb: $(RESULTS)/2_3_macros.odb $(STAMPS)/2_4_pins.sha
+	$(call stage,pins,2_4_pins) || { $(forget); }
+
+$(STAMPS)/2_4_pins.sha: $(STAMPS)/2_3_macros.sha flow/pins.tcl $(STAGE_INPUTS)
+
+$(RESULTS)/2_5_taps.odb: $(RESULTS)/2_4_pins.odb $(STAMPS)/2_5_taps.sha
+	$(call stage,taps,2_5_taps) || { $(forget); }
+
+$(STAMPS)/2_5_taps.sha: $(STAMPS)/2_4_pins.sha flow/taps.tcl $(STAGE_INPUTS)
+
+$(RESULTS)/2_6_pdn.odb: $(RESULTS)/2_5_taps.odb $(STAMPS)/2_6_pdn.sha
+	$(call stage,pdn,2_6_pdn) || { $(forget); }
+
+$(STAMPS)/2_6_pdn.sha: $(STAMPS)/2_5_taps.sha flow/pdn.tcl $(STAGE_INPUTS)
 
 # placement
-$(RESULTS)/3_1_bitslice.odb: $(RESULTS)/2_6_pdn.odb flow/bitslice.tcl
-	$(call stage,bitslice,3_1_bitslice)
+$(RESULTS)/3_1_bitslice.odb: $(RESULTS)/2_6_pdn.odb $(STAMPS)/3_1_bitslice.sha
+	$(call stage,bitslice,3_1_bitslice) || { $(forget); }
 
-$(RESULTS)/3_2_global_place.odb: $(RESULTS)/3_1_bitslice.odb flow/global_place.tcl
-	$(call stage,global_place,3_2_global_place)
+$(STAMPS)/3_1_bitslice.sha: $(STAMPS)/2_6_pdn.sha flow/bitslice.tcl $(STAGE_INPUTS)
 
-$(RESULTS)/3_3_repair.odb: $(RESULTS)/3_2_global_place.odb flow/repair.tcl
-	$(call stage,repair,3_3_repair)
+$(RESULTS)/3_2_global_place.odb: $(RESULTS)/3_1_bitslice.odb $(STAMPS)/3_2_global_place.sha
+	$(call stage,global_place,3_2_global_place) || { $(forget); }
+
+$(STAMPS)/3_2_global_place.sha: $(STAMPS)/3_1_bitslice.sha flow/global_place.tcl $(STAGE_INPUTS)
+
+$(RESULTS)/3_3_repair.odb: $(RESULTS)/3_2_global_place.odb $(STAMPS)/3_3_repair.sha
+	$(call stage,repair,3_3_repair) || { $(forget); }
+
+$(STAMPS)/3_3_repair.sha: $(STAMPS)/3_2_global_place.sha flow/repair.tcl $(STAGE_INPUTS)
 
 # checks and pictures
 bitslice-report: $(RESULTS)/3_3_repair.odb

@@ -584,23 +584,28 @@ array takes what is left of the core width.
        west). The sequencer and the register file use the rows above and below
        the banks.
    * - Lane array
-     - 67.962 um
-     - 55.44 to 123.402
+     - 59.962 um
+     - 55.44 to 115.402
      - ``LANES`` strips stacked north to south with their stages west to east,
        the broadcast trunk along the west end, and the fetch and crossbar
        registers and replay home sets in a column at the east end.
    * - List pair
      - 49.44 um
-     - 123.402 to 172.842
+     - 115.402 to 164.842
      - List buffer 0 (MY, pins east), a 16 um list channel with the compactor
        word registers and the replay unpack, list buffer 1 (R0, pins west).
    * - East strip
-     - 12.00 um
-     - 172.842 to 184.842
+     - 20.00 um
+     - 164.842 to 184.842
      - Output registers and skid buffers of pair lanes 0 to 3, each beside its
        pins.
 
-The sum is 6.00 + 49.44 + 67.962 + 49.44 + 12.00 = 184.842 um. The stacked
+The sum is 6.00 + 49.44 + 59.962 + 49.44 + 20.00 = 184.842 um. The east
+strip holds 2,416 flops of the output registers and skid buffers and the
+output multiplexers in front of them, about 11 um of cells in every row of a
+pair band, so it is 20 um wide (18 um of rows inside the list buffer's
+halo). At 12 um it could not take the skid columns beside the output
+registers. The stacked
 banks are 84.96 um tall, two banks of 42 um standing 0.96 um apart, and the
 list buffers 84 um. Abutted, the wire to the lowest pin of an upper bank
 broke M4 spacing to the bank below (run 005). Each macro column is centered
@@ -684,18 +689,108 @@ derivation below holds for the fixed core.
 
 Each column entry is ceil(bits/(rows - 2)). The column pitch is 1.728 um, which
 holds the widest scan flop (SDFHx4, 1.674 um). The columns take at most 13.8 um
-of the 67.96 um lane array and leave the rest for the subtractors, squarers and
+of the 59.96 um lane array and leave the rest for the subtractors, squarers and
 adders between them.
 
 The gather registers do not depend on ``LANES``. The east strip and the
 crossbar column are split into four bands of 122 rows, one per pair lane and
-lane 0 northmost. In each band the 26-bit fetch register and the 121-bit
-crossbar register (the pair and its valid bit) stand at the east end of the
-lane array, and the 121-bit output register beside the pins. A 121-bit register
-is taller than the 120 usable rows of its band, so it takes two columns. The
-skid entries and the neighbor reuse register are not yet in the script. The
-compactor's word register, its two list write registers and its control
-registers each take one column of the list channel.
+lane 0 northmost, with 120 usable rows in each. In each band bit k of a pair
+stands in the same row in the crossbar register, in the four skid entries
+and in the output register, so that every bit of the output stage is one
+horizontal slice. The skid entries stand west of the output register, entry
+0 nearest, since the output register loads from entry 0 and each entry from
+the one behind it. The neighbor reuse register feeds the crossbar of all
+four pair lanes, so it stands once, west of the fetch registers and centred
+on the two middle bands.
+
+Which registers are placed
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rule is simple: every register of ``ple_lane``, ``ple_compactor`` and
+``ple_gather`` is a pipeline register and gets a site, control bits
+included, because each of them sits in the data flow of its unit and a
+column beside its data keeps its wires short. The replay unit is not among
+the units that the specification names, and its registers are storage
+rather than stages. The list word store and the four pair queues are read
+out of order by pointers, so they have no bit order to keep, and the placer
+puts them in the list channel beside the list buffers' pins. The broadcast
+trunk, the sequencer, the fill port and the register port are left to the
+placer too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 14 24
+
+   * - Group
+     - Registers
+     - Bits
+     - Columns
+   * - ``laneN/shadow``
+     - ``shadow_atom``
+     - 64
+     - 1 at 3% of the lane array
+   * - ``laneN/home``
+     - ``home_atom``
+     - 64
+     - 1 at 10%
+   * - ``laneN/distance``
+     - ``distance``, ``far``, ``candidate_distance``
+     - 43
+     - 1 at 40%
+   * - ``laneN/square``
+     - ``square_held``, ``candidate_square``
+     - 64
+     - 1 at 70%
+   * - ``laneN/pass``
+     - ``pass``
+     - 1
+     - 1 at 84%
+   * - ``pairN/fetch``
+     - ``fetch_valid``, ``fetch_set``, ``fetch_lane``, ``fetch_home_slot``,
+       ``fetch_neighbor_slot`` of pair lane N
+     - 26
+     - 1, 3 pitches inside the lane array's east end
+   * - ``pairN/cross``
+     - ``cross_data``, ``cross_valid`` of pair lane N
+     - 117
+     - 2 at the lane array's east end
+   * - ``pairN/skid0`` to ``skid3``
+     - the four ``skid_data`` entries of pair lane N
+     - 4 x 116
+     - 1 each, west of the output register
+   * - ``pairN/out``
+     - ``out_data`` (named ``pair_data`` after synthesis), ``out_valid``,
+       ``skid_count`` of pair lane N
+     - 120
+     - 2 beside the pins
+   * - ``reuse``
+     - ``reuse_position``, ``reuse_slot``, ``reuse_valid``, ``last_lane``
+     - 61
+     - 1, 5 pitches inside the lane array's east end
+   * - ``compactor/write0``, ``write1``
+     - ``list_wdata0``, ``list_waddr0`` and the same for list buffer 1
+     - 132 each
+     - 1 beside each list buffer
+   * - ``compactor/word``
+     - ``word_entries``
+     - 120
+     - 1 in the list channel
+   * - ``compactor/control``
+     - every other compactor register (pointer, counts, delay line, scatter
+       registers)
+     - 213
+     - 1 between the write columns
+
+The bit counts are those of the synthesized netlist at ``LANES`` = 6 (run
+008), 4,982 registers in all. Synthesis removes registers that only ever
+hold zero, such as the two spare bits above each 10-bit index in a pair and
+the top bits of a square, so a pair takes 116 bits in a skid entry. The same
+bits are missing in the crossbar, skid and output registers, so bit k of a
+pair still shares its row with the same bit in the others. The sites are
+written to ``bitslice_sites.txt`` beside the databases. The
+report on a database gives each register's distance from its site, then
+counts every register of the three units and fails when one of them has no
+site, as well as when a register lies over 2 um from its site.
 
 
 Pins

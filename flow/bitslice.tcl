@@ -9,7 +9,12 @@ source $::env(PROJECT_FLOW_DIR)/load.tcl
 set sites_file [results bitslice_sites.txt]
 set limit 2.0
 
+# Every register of the filter lanes, the compactor and the gather is a
+# pipeline register and must have a site.
+set unit_pattern {^(filter\[[0-9]+\]\.lane_unit|compactor|gather)$}
+
 proc bitslice_report {sites_file report_file limit} {
+    global unit_pattern
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set worst 0.0
@@ -18,11 +23,13 @@ proc bitslice_report {sites_file report_file limit} {
     set missing 0
     set count 0
     set lines {}
+    set sited {}
 
     set in [open $sites_file]
     while {[gets $in line] >= 0} {
         if {[string match #* $line]} continue
         lassign $line name group x y
+        dict set sited [string map {\\ {}} $name] 1
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             incr missing
@@ -45,13 +52,48 @@ proc bitslice_report {sites_file report_file limit} {
     }
     close $in
 
+    # every register of the three units, against the rule
+    set unit_registers {}
+    set unsited {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set name [string map {\\ {}} [$inst getName]]
+        set path [string range $name 0 [expr {[string last / $name] - 1}]]
+        if {![regexp $unit_pattern $path]} continue
+        set unit [regsub {\[[0-9]+\]} $path {}]
+        if {[dict exists $sited $name]} {
+            dict incr unit_registers "$unit sited"
+        } else {
+            dict incr unit_registers "$unit unsited"
+            lappend unsited $name
+        }
+    }
+    set unit_lines {}
+    foreach unit {filter.lane_unit compactor gather} {
+        set counts {}
+        foreach kind {sited unsited} {
+            lappend counts [expr {[dict exists $unit_registers "$unit $kind"] ? [dict get $unit_registers "$unit $kind"] : 0}]
+        }
+        lassign $counts sited_count unsited_count
+        lappend unit_lines [format "# %-20s %6d registers, %6d with a site, %4d without" \
+            $unit [expr {$sited_count + $unsited_count}] $sited_count $unsited_count]
+        if {$sited_count == 0} {
+            lappend unsited "(no register of $unit found)"
+        }
+    }
+    foreach name $unsited {
+        lappend lines [format "%-60s %-24s no site" $name -]
+    }
+
     set out [open $report_file w]
-    puts $out "# bit-slice registers: $count placed, $missing missing, $over beyond $limit um, largest distance [format %.3f $worst] um ($worst_name)"
+    puts $out "# bit-slice registers: $count placed, $missing missing, $over beyond $limit um, largest distance [format %.3f $worst] um ($worst_name), [llength $unsited] pipeline registers without a site"
+    puts $out [join $unit_lines \n]
     puts $out [format "# %-58s %-24s %9s %9s %9s %9s %7s" register group site_x site_y x y um]
     puts $out [join $lines \n]
     close $out
-    puts "bitslice: $count registers, $missing missing, $over beyond $limit um, largest distance [format %.3f $worst] um ($worst_name)"
-    return [expr {$missing == 0 && $over == 0}]
+    puts "bitslice: $count registers, $missing missing, $over beyond $limit um, largest distance [format %.3f $worst] um ($worst_name), [llength $unsited] pipeline registers without a site"
+    puts [join $unit_lines \n]
+    return [expr {$missing == 0 && $over == 0 && [llength $unsited] == 0}]
 }
 
 if {[info exists ::env(BITSLICE_REPORT_ODB)]} {
@@ -112,6 +154,13 @@ if {[info exists ::env(BITSLICE_REPORT_ODB)]} {
         }
     }
     set east_strip_east $core_right
+
+    # The skid entries share the east strip with the output register, one
+    # column each, spread over the width that the output register leaves.
+    set skid_pitch [expr {min(2 * $pitch, ($east_strip_east - $list_east - $halo - 2 * $pitch) / 4.0)}]
+    if {$skid_pitch < $pitch} {
+        error [format "the east strip is too narrow for four skid columns (%.3f um a column)" $skid_pitch]
+    }
 
     # Taps are the only cells placed so far. A site must lie inside a row
     # segment, clear of the taps and of the registers placed before it, and
@@ -212,16 +261,24 @@ if {[info exists ::env(BITSLICE_REPORT_ODB)]} {
     # Columns start at x and go east. Rows run from first_row (counted from
     # the bottom of the core) up through row_count rows, and the bits are
     # centred in them.
+    # A group given per_column fills each column with that many bits, so that
+    # its bits share rows with another group of that height.
     set sites {}
-    proc place_group {group bits x first_row row_count} {
+    proc place_group {group bits x first_row row_count {per_column 0}} {
         global sites pitch core_y row_height dbu taps flop_width
         set count [llength $bits]
         if {$count == 0} {
-            return 0
+            error "bit-slice group $group has no registers"
         }
         set usable [expr {$row_count - 2}]
-        set columns [expr {($count + $usable - 1) / $usable}]
-        set per_column [expr {($count + $columns - 1) / $columns}]
+        if {$per_column == 0} {
+            set columns [expr {($count + $usable - 1) / $usable}]
+            set per_column [expr {($count + $columns - 1) / $columns}]
+        } elseif {$per_column > $usable} {
+            error "bit-slice group $group wants $per_column rows, its band has $usable"
+        } else {
+            set columns [expr {($count + $per_column - 1) / $per_column}]
+        }
         set bottom [expr {$first_row + ($row_count - $per_column) / 2}]
         for {set index 0} {$index < $count} {incr index} {
             set column [expr {$index / $per_column}]
@@ -261,18 +318,35 @@ if {[info exists ::env(BITSLICE_REPORT_ODB)]} {
 
     # Gather pipelines, pair lane 0 northmost. The fetch and crossbar
     # registers close the lane array on the east, halfway to the pair pins,
-    # and the output registers stand beside the pins.
+    # and the output registers stand beside the pins. The four skid entries
+    # stand west of the output register, entry 0 nearest, since the output
+    # register loads from entry 0 and each entry from the one behind it. The
+    # crossbar, skid and output registers put bit k of a pair in the same row.
     set quarter_rows [expr {$rows / 4}]
+    set pair_bits 120
+    set skid_entries 4
     for {set pair 0} {$pair < 4} {incr pair} {
         set first_row [expr {$rows - ($pair + 1) * $quarter_rows}]
         place_group pair$pair/fetch \
             [collect gather [list fetch_valid/1/$pair fetch_set/1/$pair fetch_lane/4/$pair fetch_home_slot/10/$pair fetch_neighbor_slot/10/$pair]] \
             [snap_x [expr {$lane_east - 3 * $pitch}]] $first_row $quarter_rows
         place_group pair$pair/cross [collect gather [list cross_data/120/$pair cross_valid/1/$pair]] \
-            [snap_x [expr {$lane_east - $pitch}]] $first_row $quarter_rows
-        place_group pair$pair/out [collect gather [list pair_data/120/$pair out_valid/1/$pair]] \
-            [snap_x [expr {$east_strip_east - 2 * $pitch}]] $first_row $quarter_rows
+            [snap_x [expr {$lane_east - $pitch}]] $first_row $quarter_rows $pair_bits
+        place_group pair$pair/out [collect gather [list pair_data/120/$pair out_valid/1/$pair skid_count/3/$pair]] \
+            [snap_x [expr {$east_strip_east - 2 * $pitch}]] $first_row $quarter_rows $pair_bits
+        for {set entry 0} {$entry < $skid_entries} {incr entry} {
+            place_group pair$pair/skid$entry \
+                [collect gather [list skid_data/120/[expr {$skid_entries * $pair + $entry}]]] \
+                [snap_x [expr {$east_strip_east - 2 * $pitch - ($entry + 1) * $skid_pitch}]] \
+                $first_row $quarter_rows $pair_bits
+        }
     }
+
+    # The reuse register and the lane of the last pair serve the crossbar of
+    # all four pair lanes, so they stand west of the fetch registers, centred
+    # on the middle two bands.
+    place_group reuse [collect gather {reuse_position reuse_slot reuse_valid last_lane}] \
+        [snap_x [expr {$lane_east - 5 * $pitch}]] [expr {$rows / 2 - $quarter_rows / 2}] $quarter_rows
 
     # Compactor in the list channel: the write registers beside their list
     # buffers, the word register and the control registers between them.

@@ -33,7 +33,7 @@ set list_height [expr {[[[find_macro fakeram_256x128 {list_buffer0}] getMaster] 
 # regions, west to east
 set west_strip 6.0
 set channel 16.0
-set east_strip 12.0
+set east_strip 20.0
 set bank_pair [expr {2 * $bank_width + $channel}]
 set list_pair [expr {2 * $list_width + $channel}]
 set lane_array [expr {$core_width - $west_strip - $bank_pair - $list_pair - $east_strip}]

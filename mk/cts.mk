@@ -5,11 +5,15 @@
 cts: $(RESULTS)/4_1_cts.odb
 global-route: $(RESULTS)/5_1_grt.odb
 
-$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_stitch.odb flow/cts.tcl flow/figures.tcl
-	$(call stage,cts,4_1_cts)
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_4_stitch.odb $(STAMPS)/4_1_cts.sha
+	$(call stage,cts,4_1_cts) || { $(forget); }
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/figures.tcl
-	$(call stage,global_route,5_1_grt)
+$(STAMPS)/4_1_cts.sha: $(STAMPS)/3_4_stitch.sha flow/cts.tcl flow/figures.tcl $(STAGE_INPUTS)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_1_cts.odb $(STAMPS)/5_1_grt.sha
+	$(call stage,global_route,5_1_grt) || { $(forget); }
+
+$(STAMPS)/5_1_grt.sha: $(STAMPS)/4_1_cts.sha flow/global_route.tcl flow/figures.tcl $(STAGE_INPUTS)
 
 # scan shift with the clock trees, placement parasitics
 report-cts-shift: $(RESULTS)/4_1_cts.odb

@@ -19,3 +19,13 @@ check-final: $(CHECK_ODB)
 	BITSLICE_REPORT=$(abspath $(CHECK_BITSLICE_REPORT)) \
 	BITSLICE_STATUS=$$status \
 	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_final.tcl) RUN_LOG_NAME_STEM=check_final
+
+# worst path of each class, setup at SS and hold at FF, in both modes
+.PHONY: report-classes
+
+report-classes: $(RESULTS)/6_final.odb
+	MODE_SDC=$(abspath constraints/func.sdc) $(call stage,report_classes,classes_func_slow) CORNERS=slow
+	MODE_SDC=$(abspath constraints/func.sdc) $(call stage,report_classes,classes_func_fast) CORNERS=fast
+	MODE_SDC=$(abspath constraints/shift.sdc) $(call stage,report_classes,classes_shift_slow) CORNERS=slow
+	MODE_SDC=$(abspath constraints/shift.sdc) $(call stage,report_classes,classes_shift_fast) CORNERS=fast
+	cat $(REPORTS)/classes_*.rpt

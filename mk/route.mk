@@ -7,26 +7,38 @@ eco: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.gds
 
-$(RESULTS)/5_2_fill.odb: $(RESULTS)/5_1_grt.odb flow/fill.tcl
-	$(call stage,fill,5_2_fill)
+$(RESULTS)/5_2_fill.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/5_2_fill.sha
+	$(call stage,fill,5_2_fill) || { $(forget); }
 
-$(RESULTS)/5_3_route.odb: $(RESULTS)/5_2_fill.odb flow/detail_route.tcl
-	$(call stage,detail_route,5_3_route)
+$(STAMPS)/5_2_fill.sha: $(STAMPS)/5_1_grt.sha flow/fill.tcl $(STAGE_INPUTS)
+
+$(RESULTS)/5_3_route.odb: $(RESULTS)/5_2_fill.odb $(STAMPS)/5_3_route.sha
+	$(call stage,detail_route,5_3_route) || { $(forget); }
+
+$(STAMPS)/5_3_route.sha: $(STAMPS)/5_2_fill.sha flow/detail_route.tcl $(STAGE_INPUTS)
 
 # scripted ECO on the routed database, with its parasitics
-$(RESULTS)/5_3_route.spef: $(RESULTS)/5_3_route.odb flow/extract.tcl
-	$(call stage,extract,5_3_extract)
+$(RESULTS)/5_3_route.spef: $(RESULTS)/5_3_route.odb $(STAMPS)/5_3_extract.sha
+	$(call stage,extract,5_3_extract) || { $(forget); }
 
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_route.odb $(RESULTS)/5_3_route.spef flow/eco.tcl
-	$(call stage,eco,5_4_eco)
+$(STAMPS)/5_3_extract.sha: $(STAMPS)/5_3_route.sha flow/extract.tcl $(STAGE_INPUTS)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb flow/final.tcl flow/figures.tcl
-	$(call stage,final,6_final)
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_route.odb $(RESULTS)/5_3_route.spef $(STAMPS)/5_4_eco.sha
+	$(call stage,eco,5_4_eco) || { $(forget); }
+
+$(STAMPS)/5_4_eco.sha: $(STAMPS)/5_3_extract.sha flow/eco.tcl $(STAGE_INPUTS)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/6_final.sha
+	$(call stage,final,6_final) || { $(forget); }
+
+$(STAMPS)/6_final.sha: $(STAMPS)/5_4_eco.sha flow/final.tcl flow/figures.tcl $(STAGE_INPUTS)
 
 # The flow's own merge streams 6_final.def with the kit's cell GDS. The SRAM
 # views have no layout, so their cells stay empty (GDS_ALLOW_EMPTY).
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
-	$(ORFS) do-gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(STAMPS)/6_final_gds.sha
+	$(ORFS) do-gds || { $(forget); }
+
+$(STAMPS)/6_final_gds.sha: $(STAMPS)/6_final.sha flow/config.mk
 
 scan-shift-final: $(RESULTS)/6_final.odb
 	bash scripts/scan_shift.sh $(abspath $<) $(abspath $(RESULTS)/scan_chains.txt) $(abspath $(CHECK_DIR)/scan_shift_final)

@@ -13,12 +13,16 @@ views: $(VIEW_FILES)
 	done
 	@echo "views: written to $(VIEWS_DIR)"
 
-$(VIEWS_DIR)/cuprite_ple.lef $(VIEWS_DIR)/cuprite_ple.v $(VIEWS_DIR)/cuprite_ple.sdc &: $(VIEWS_ODB) flow/views.tcl constraints/func.sdc
+$(VIEWS_DIR)/cuprite_ple.lef $(VIEWS_DIR)/cuprite_ple.v $(VIEWS_DIR)/cuprite_ple.sdc &: $(VIEWS_ODB) $(STAMPS)/views_layout.sha
 	mkdir -p $(VIEWS_DIR)
-	$(VIEWS_ENV) VIEW=layout $(call stage,views,views_layout)
+	$(VIEWS_ENV) VIEW=layout $(call stage,views,views_layout) || { $(forget); }
+
+$(STAMPS)/views_layout.sha: $(STAMPS)/6_final.sha flow/views.tcl $(STAGE_INPUTS)
 
 # One session a corner, with only that corner's libraries loaded. The two
 # files of a corner come from one rule.
-$(VIEWS_DIR)/cuprite_ple_%.lib $(VIEWS_DIR)/cuprite_ple_%.spef: $(VIEWS_ODB) flow/views.tcl flow/views_sdc.tcl constraints/func.sdc
+$(VIEWS_DIR)/cuprite_ple_%.lib $(VIEWS_DIR)/cuprite_ple_%.spef: $(VIEWS_ODB) $(STAMPS)/views_%.sha
 	mkdir -p $(VIEWS_DIR)
-	$(VIEWS_ENV) VIEW=$* $(call stage,views,views_$*) CORNERS=$*
+	$(VIEWS_ENV) VIEW=$* $(call stage,views,views_$*) CORNERS=$* || { $(forget); }
+
+$(STAMPS)/views_slow.sha $(STAMPS)/views_fast.sha: $(STAMPS)/6_final.sha flow/views.tcl flow/views_sdc.tcl $(STAGE_INPUTS)

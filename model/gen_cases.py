@@ -401,6 +401,65 @@ def short_groups():
     return scene.case(check)
 
 
+# The replay runs on this many pairs past a pair that waits at its port, five on each lane
+STALL_REACH = 5 * model.PAIR_LANES
+
+
+def stalled_change_case(lanes, seed, body=30):
+    """Groups in a list order that loads each home set from every bank offset that the lane count
+    allows, each group ending in one neighbor that passes every lane.
+
+    Group n of the list loads home set n mod 2, and its first slot sets the bank of each lane."""
+    offsets = {group * lanes % model.BANKS for group in range(1, model.BANKS + 1)}
+    wanted = {(home_set, offset) for home_set in (0, 1) for offset in offsets}
+    order = [0]
+    loaded = set()
+    while loaded != wanted:
+        home_set = len(order) % 2
+        candidates = [order[-1] + step for step in range(1, model.BANKS + 1)]
+        fresh = [g for g in candidates if (home_set, g * lanes % model.BANKS) not in loaded]
+        group = (fresh or candidates)[0]
+        loaded.add((home_set, group * lanes % model.BANKS))
+        order.append(group)
+
+    scene = ClusterScene(groups=order[-1] + 1, seed=seed, lanes=lanes)
+    for group in order:
+        pairs = 0
+        turn = 0
+        while pairs < body:
+            count = (2, 1, 3, 1)[turn % 4]
+            scene.neighbor(group, count)
+            pairs += count
+            turn += 1
+        scene.neighbor(group, lanes)
+
+    def check(result):
+        firsts = first_cycles(result)
+        require([c.group for c in firsts] == order, "groups not in the planned order")
+        seen = {(n % 2, c.group * lanes % model.BANKS) for n, c in enumerate(firsts) if n > 0}
+        require(seen == wanted, "home-set loads miss a set and bank offset")
+        for group in order:
+            cycles = [c for c in result.cycles if c.group == group]
+            require(len(cycles[-1].survivors) == lanes, "group %d does not end with a full neighbor" % group)
+            pairs = sum(len(c.survivors) for c in cycles)
+            require(pairs >= STALL_REACH + 2 * lanes, "group %d too short to stall before its end" % group)
+
+    return scene.case(check)
+
+
+@case("Group changes while the old group's last pairs wait behind a stalled lane. Every group ends "
+      "with a neighbor that passes every lane, and the groups that follow load both home sets from "
+      "every bank offset of their first slot.")
+def stalled_changes():
+    return stalled_change_case(LANES, 35)
+
+
+@case("stalled_changes at LANES 9, where the first slots of the groups take all four bank offsets, "
+      "for a trial build at that lane count.")
+def stalled_changes_l9():
+    return stalled_change_case(9, 36)
+
+
 @case("Replay latency with a second GROUP right after the first group's single pair: the list "
       "begins GROUP(0), NEIGHBOR, HOME, GROUP(6), and the first pair's neighbor is in bank 2, "
       "which the second group's load reads first.")
@@ -837,8 +896,9 @@ list words from word 0 and ``pairs.hex`` the pairs in replay order, pair k on ou
 lane k mod 4.
 
 Every case is made for LANES 6, the design's value, except those named with a lane count
-(``r2_pointer_l8``, ``r2_pointer_l10``), which are for trial builds at that count. The
-testbench reads LANES from the ID register and refuses a case made for another value.
+(``r2_pointer_l8``, ``r2_pointer_l10``, ``stalled_changes_l9``), which are for trial builds
+at that count. The testbench reads LANES from the ID register and refuses a case made for
+another value.
 
 Unused entries of the last list word and the slot field of END are zero. After an
 overflow no END is written, so ``list.hex`` holds only the words completed before the

@@ -198,21 +198,37 @@ attempt "bit-slice" {
     close $in
 
     set summary [lindex $lines 0]
-    if {![regexp {^# bit-slice registers: ([0-9]+) placed, ([0-9]+) missing, ([0-9]+) beyond ([0-9.]+) um, largest distance ([0-9.]+) um \((.*)\)$} \
-            $summary -> placed missing over report_limit - -]} {
+    if {![regexp {^# bit-slice registers: ([0-9]+) placed, ([0-9]+) missing, ([0-9]+) beyond ([0-9.]+) um, largest distance ([0-9.]+) um \((.*)\), ([0-9]+) pipeline registers without a site$} \
+            $summary -> placed missing over report_limit - - without]} {
         error "unknown summary line '$summary'"
     }
-    if {![regexp {^# +register +group +site_x +site_y +x +y +um$} [lindex $lines 1]]} {
-        error "unknown header line '[lindex $lines 1]'"
+
+    # registers of each unit, with and without a site
+    set unit_registers 0
+    set unit_unsited 0
+    foreach line [lrange $lines 1 3] {
+        if {![regexp {^# (filter\.lane_unit|compactor|gather) +([0-9]+) registers, +([0-9]+) with a site, +([0-9]+) without$} \
+                $line -> unit total sited unsited]} {
+            error "unknown unit line '$line'"
+        }
+        if {$total == 0 || $total != $sited + $unsited} {
+            error "unit line '$line' does not add up"
+        }
+        incr unit_registers $total
+        incr unit_unsited $unsited
+    }
+    if {![regexp {^# +register +group +site_x +site_y +x +y +um$} [lindex $lines 4]]} {
+        error "unknown header line '[lindex $lines 4]'"
     }
     set rows 0
     set absent 0
+    set no_site 0
     set beyond 0
     set worst 0.0
     set worst_name ""
     set unknown 0
     set number {-?[0-9]+\.[0-9]+}
-    foreach line [lrange $lines 2 end] {
+    foreach line [lrange $lines 5 end] {
         if {[regexp "^(\\S+) +\\S+ +$number +$number +$number +$number +($number)\$" $line -> name distance]} {
             incr rows
             if {$distance > $limit} {
@@ -224,18 +240,21 @@ attempt "bit-slice" {
             }
         } elseif {[regexp {^(\S+) +\S+ +missing$} $line -> name]} {
             incr absent
+        } elseif {[regexp {^(\S+) +- +no site$} $line -> name]} {
+            incr no_site
         } else {
             incr unknown
         }
     }
-    set agrees [expr {$rows == $placed && $absent == $missing && $over == $beyond && $report_limit == $limit}]
+    set agrees [expr {$rows == $placed && $absent == $missing && $over == $beyond && $report_limit == $limit \
+        && $no_site == $without && $unit_unsited == $without}]
     set largest [format "largest distance %.3f um" $worst]
     if {$worst > 0} {
         append largest " ($worst_name)"
     }
-    check [expr {$::env(BITSLICE_STATUS) == 0 && $rows > 0 && $absent == 0 && $beyond == 0 && $unknown == 0 && $agrees}] \
-        [format "bit-slice: %d registers, %d missing, %d beyond %.1f um, %s, %d unknown lines, report exit %s%s" \
-            $rows $absent $beyond $limit $largest $unknown $::env(BITSLICE_STATUS) \
+    check [expr {$::env(BITSLICE_STATUS) == 0 && $rows > 0 && $absent == 0 && $beyond == 0 && $no_site == 0 && $unknown == 0 && $agrees}] \
+        [format "bit-slice: %d registers, %d missing, %d beyond %.1f um, %s, %d of the %d lane, compactor and gather registers without a site, %d unknown lines, report exit %s%s" \
+            $rows $absent $beyond $limit $largest $no_site $unit_registers $unknown $::env(BITSLICE_STATUS) \
             [expr {$agrees ? "" : ", summary line disagrees with the rows"}]]
 }
 

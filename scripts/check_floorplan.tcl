@@ -72,8 +72,8 @@ set channel 16.0
 set column_x [dict create \
     bank_west [expr {$core_x + 6.0}] \
     bank_east [expr {$core_x + 6.0 + $macro_width + $channel}] \
-    list_west [expr {$core_x + $core_width - 12.0 - 2 * $macro_width - $channel}] \
-    list_east [expr {$core_x + $core_width - 12.0 - $macro_width}]]
+    list_west [expr {$core_x + $core_width - 20.0 - 2 * $macro_width - $channel}] \
+    list_east [expr {$core_x + $core_width - 20.0 - $macro_width}]]
 check [expr {[llength $macros] == 6}] "[llength $macros] macros (6)"
 foreach entry $expected {
     lassign $entry master pattern orient column stack

@@ -11,6 +11,10 @@ module cuprite_ple_tb;
   localparam int REG_TIMEOUT_CYCLES = 400;
   localparam int ERROR_LIMIT = 50;
 
+  // Pairs that one output lane holds between issue and transfer, and the length of a planned stall
+  localparam int LANE_PAIRS = 5;
+  localparam int STALL_CYCLES = 32;
+
   // Register map
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_COMMAND = 16'h0004;
@@ -42,6 +46,7 @@ module cuprite_ple_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_NEVER = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_PLANNED = 3;
 
   // Ports
   logic clk = 1'b0;
@@ -198,6 +203,12 @@ module cuprite_ple_tb;
   bit clk_reset_seen = 1'b0;
   int handshakes_now;
   int pair_index;
+  int next_before [0:3];
+
+  // Planned stalls, each on the lane of one chosen pair
+  bit stall_at [0:8191];
+  int stall_pair [0:3];
+  int stall_left [0:3];
 
   logic [3:0] ready_next = 4'hF;
 
@@ -208,6 +219,8 @@ module cuprite_ple_tb;
 
   always @(posedge clk) begin
     handshakes_now = 0;
+    for (int lane = 0; lane < 4; lane++)
+      next_before[lane] = lane_count[lane] * 4 + lane;
     for (int lane = 0; lane < 4; lane++) begin
       if (checks_on) begin
         if (!rst_n && pair_valid[lane])
@@ -232,6 +245,13 @@ module cuprite_ple_tb;
                            case_pairs[pair_index][59:48], case_pairs[pair_index][47:0],
                            pair_data[lane][119:108], pair_data[lane][107:60],
                            pair_data[lane][59:48], pair_data[lane][47:0]));
+
+          // A lane that still waits to send pair n holds back every pair from n + 20 on.
+          for (int other = 0; other < 4; other++) begin
+            if (next_before[other] < expected_pairs && pair_index >= next_before[other] + 4 * LANE_PAIRS)
+              fail($sformatf("%s pair %0d sent on pair%0d while pair %0d still waits on pair%0d",
+                             case_name, pair_index, lane, next_before[other], other));
+          end
           lane_count[lane]++;
           replay_total++;
           handshakes_now++;
@@ -246,6 +266,16 @@ module cuprite_ple_tb;
       case (ready_mode[lane])
         READY_NEVER: ready_next[lane] = 1'b0;
         READY_RANDOM: ready_next[lane] = random_chance(lane, ready_percent[lane]);
+        READY_PLANNED: begin
+          pair_index = lane_count[lane] * 4 + lane;
+          if (stall_left[lane] > 0)
+            stall_left[lane]--;
+          else if (pair_index < expected_pairs && stall_at[pair_index] && stall_pair[lane] != pair_index) begin
+            stall_pair[lane] = pair_index;
+            stall_left[lane] = STALL_CYCLES;
+          end
+          ready_next[lane] = stall_left[lane] == 0;
+        end
         default: ready_next[lane] = 1'b1;
       endcase
     end
@@ -729,6 +759,24 @@ module cuprite_ple_tb;
   endtask
 
   // Replay
+
+  // A lane stalled on pair k lets the replay run on to pair k + 19, so for each group change at pair j
+  // the lane of pair j - LANES - 20 is stalled. The old group's last LANES pairs then wait while the
+  // new group loads its home set.
+  function automatic void plan_stalls();
+    int change;
+    for (int i = 0; i < 8192; i++) stall_at[i] = 1'b0;
+    for (int lane = 0; lane < 4; lane++) begin
+      stall_pair[lane] = -1;
+      stall_left[lane] = 0;
+    end
+    for (int i = 1; i < expected_replay_pairs; i++) begin
+      change = i - lanes - 4 * LANE_PAIRS;
+      if (case_pairs[i][59:48] / 12'(lanes) != case_pairs[i - 1][59:48] / 12'(lanes) && change >= 0)
+        stall_at[change] = 1'b1;
+    end
+  endfunction
+
   task automatic arm_pairs();
     for (int lane = 0; lane < 4; lane++) lane_count[lane] = 0;
     replay_total = 0;
@@ -738,6 +786,7 @@ module cuprite_ple_tb;
     replay_latency = -1;
     expected_pairs = expected_replay_pairs;
     latency_pending = expected_replay_pairs > 0;
+    plan_stalls();
     expect_pairs = 1'b1;
   endtask
 
@@ -969,6 +1018,10 @@ module cuprite_ple_tb;
     ready_mode[1] = READY_RANDOM;
     ready_percent[1] = 10;
     run_case("r1_groups", 1'b0, 0, 1'b0);
+
+    // Every group change held up behind a stalled lane
+    set_ready_all(READY_PLANNED, 100);
+    run_case("stalled_changes", 1'b0, 0, 1'b1);
     set_ready_all(READY_ALWAYS, 100);
 
     // The first neighbor of reuse_moved is the last one of the reuse replay before it, at a new
@@ -1422,6 +1475,9 @@ module cuprite_ple_tb;
       run_case(name, 1'b0, 0, 1'b1);
       set_ready_all(READY_RANDOM, 50);
       replay_case({name, " with every lane at 50%"});
+      set_ready_all(READY_PLANNED, 100);
+      replay_case({name, " with a stall before every group change"});
+      set_ready_all(READY_ALWAYS, 100);
     end
   endtask
 
@@ -1473,6 +1529,8 @@ module cuprite_ple_tb;
       ready_percent[lane] = 100;
       lane_count[lane] = 0;
       stalled_before[lane] = 1'b0;
+      stall_pair[lane] = -1;
+      stall_left[lane] = 0;
     end
 
     apply_reset_both();
