@@ -63,9 +63,10 @@ ci-flow: place check-floorplan
 ci:
 	bash scripts/ci.sh
 
-# every stage to GDS, the sign-off command and the project's own checks
+# every stage to GDS, the sign-off command and the project's own checks;
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 signoff:
-	bash scripts/signoff.sh
+	bash scripts/signoff.sh $(SIGNOFF_ARGS)
 
 # synthesis
 # The flow's own synth target goes by dates, so its results are cleared
