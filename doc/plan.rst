@@ -805,20 +805,23 @@ The block has 740 signal pins, all on M4, the horizontal pin layer.
    * - Edge
      - Ports, north to south
      - Pins
-     - Average pitch
+     - Pitch
    * - West
      - Register port (83), ``cfg_clk``, ``cfg_rst_n``, ``clk``, ``rst_n`` (4),
        fill port (130), scan (35)
      - 252
-     - 0.51 um
+     - 0.096 um
    * - East
      - Pair lanes 0, 1, 2 and 3 (122 each)
      - 488
-     - 0.25 um
+     - 0.096 um
 
-Each pair lane has its own band of about 31 um on the east edge, with the data
-bits in order, bit 0 southmost, and the pins line up with the output register
-columns. The east pitch is about five M4 tracks of 48 nm a pin. The fill port
+Each group of ports has a band of the edge, and the pin placer packs the group
+in order at two M4 tracks (0.096 um) somewhere inside it, so a pair lane's 122
+pins take 11.6 um of its 31 um band, with the data bits in order, bit 0
+southmost. The output register of a lane spans the 32 um of its band, so its
+outputs fan in to the pins over up to 20 um. The pins were meant to spread
+over the band beside the register rows, and they do not yet (run 008). The fill port
 sits near the middle of the west edge because it feeds both bank columns. The
 register port takes the top 15% of the west edge, north of bank 0. Only M5 to
 M7 cross a bank, and the west strip beside it is 6 um wide, so the register

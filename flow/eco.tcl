@@ -68,16 +68,24 @@ lappend touched $port_net $driven
 # and gather nets, and six pair0_ready paths into the skid buffer 12.6 ps
 # short (run 006), which global-route estimates had not shown. Hold is
 # repaired again after the setup fixes, with the delay cells free.
+# The flow's extracted timing read the pair2_ready path into the skid
+# buffer 6.2 ps better than sign-off did (+6.0 against -0.2 ps, run 008),
+# so setup is repaired to a 15 ps margin.
 repair_design
-repair_timing -setup -setup_margin 5 -skip_last_gasp -max_iterations 300
+repair_timing -setup -setup_margin 15 -skip_last_gasp -max_iterations 300
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
 # long nets over the slew limit
-# repair_design left one gather net of 72 loads at 342 ps against the
-# 320 ps limit on the extracted wires (run 006). Each net with a load over
-# 300 ps at either corner gets a second buffer, placed among the farther
-# half of its loads, which it then drives.
+# After read_spef the resizer has no estimate of its own (EST-0027), so a
+# net that it buffers is judged on wire load models, with no wire. It sees
+# the extracted slew of a net before the repair but not the routed wire
+# after it, and in run 006 it left one gather net of 72 loads at 342 ps
+# against the 320 ps limit. Estimating placement parasitics before
+# read_spef stops repair_design with EST-0104 (inconsistent parasitics
+# state), so the tool gives no way to mix the two. Each net with a load
+# over 300 ps at either corner therefore gets a second buffer here, placed
+# among the farther half of its loads, which it then drives.
 set slow_nets [dict create]
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
     if {[get_property $pin slew_max] <= 300.0} continue
