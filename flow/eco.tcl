@@ -4,19 +4,16 @@
 # only the touched nets routed again.
 source $::env(PROJECT_FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_stage [results 5_3_route.odb]
+
+# Timing repair reads the routed wires, extracted in a session of its own.
+# Extracted here, the wires lost the router's patches, and the ECO's
+# detailed routing then began with two million markers.
+load_stage [results 5_3_route.odb] "" [results 5_3_route.spef]
 source $::env(FASTROUTE_TCL)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set touched {}
-
-# Timing repair reads the routed wires, extracted in a session of its own.
-# Extracted here, the wires lost the router's patches, and the ECO's
-# detailed routing then began with two million markers.
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [results 5_3_route.spef]
-}
 
 # each signal net's pins and their places, and each cell's master
 proc net_shapes {} {
@@ -68,11 +65,10 @@ lappend touched $port_net $driven
 # and gather nets, and six pair0_ready paths into the skid buffer 12.6 ps
 # short (run 006), which global-route estimates had not shown. Hold is
 # repaired again after the setup fixes, with the delay cells free.
-# The flow's extracted timing read the pair2_ready path into the skid
-# buffer 6.2 ps better than sign-off did (+6.0 against -0.2 ps, run 008),
-# so setup is repaired to a 15 ps margin.
+# Setup gets the clock-tree stage's 10 ps margin, for the nets that are
+# routed again after it.
 repair_design
-repair_timing -setup -setup_margin 15 -skip_last_gasp -max_iterations 300
+repair_timing -setup -setup_margin 10 -skip_last_gasp -max_iterations 300
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 

@@ -41,6 +41,9 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner [results 6_final.spef]
 }
 
+# The port budgets are measured again from the extracted clock arrivals.
+read_sdc $::env(FUNC_SDC_FILE)
+
 # figures
 source $::env(PROJECT_FLOW_DIR)/figures.tcl
 report_cells

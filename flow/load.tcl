@@ -1,6 +1,6 @@
 # Libraries, database and constraints for a stage
 
-proc load_stage {database {sdc ""}} {
+proc load_stage {database {sdc ""} {spef ""}} {
     source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
     define_corners {*}$::env(CORNERS)
@@ -11,6 +11,16 @@ proc load_stage {database {sdc ""}} {
     }
 
     read_db $database
+
+    # The port budgets count from the mean clock arrival at the moment the
+    # SDC is read, so extracted parasitics go in first. Read after the SDC,
+    # they left the budgets 11.3 ps early, and the ECO saw +11.1 ps where
+    # sign-off saw -0.2 ps (run 008).
+    if {$spef ne ""} {
+        foreach corner $::env(CORNERS) {
+            read_spef -corner $corner $spef
+        }
+    }
 
     if {$sdc eq ""} {
         set sdc $::env(FUNC_SDC_FILE)

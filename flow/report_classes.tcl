@@ -6,8 +6,7 @@ source $::env(PROJECT_FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
 set corner $::env(CORNERS)
 set mode [file rootname [file tail $::env(MODE_SDC)]]
-load_stage [results 6_final.odb] $::env(MODE_SDC)
-read_spef -corner $corner [results 6_final.spef]
+load_stage [results 6_final.odb] $::env(MODE_SDC) [results 6_final.spef]
 
 if {$corner eq "slow"} {
     set check setup
