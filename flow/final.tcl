@@ -1,7 +1,7 @@
 # Final database, netlist, constraints and extracted timing
 source $::env(PROJECT_FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_stage [results 5_4_eco.odb]
+load_stage [results 5_5_eco_timing.odb]
 
 global_connect
 

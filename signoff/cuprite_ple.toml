@@ -94,3 +94,56 @@ reason = "scan flops are swapped in after synthesis and stitched after placement
 what = "constant_output"
 names = ["pair0_data[58]", "pair0_data[59]", "pair0_data[118]", "pair0_data[119]", "pair1_data[58]", "pair1_data[59]", "pair1_data[118]", "pair1_data[119]", "pair2_data[58]", "pair2_data[59]", "pair2_data[118]", "pair2_data[119]", "pair3_data[58]", "pair3_data[59]", "pair3_data[118]", "pair3_data[119]"]
 reason = "bits 59:58 and 119:118 of a pair are the zero top bits of its two 12-bit slot fields"
+
+# Planted faults
+# A database fault overwrites a built file in the copy that sign-off makes.
+# make gets -o on that file, so that it never rebuilds the stages behind it,
+# which the copy may lack.
+[[fault]]
+name = "bitslice_moved_register"
+build = "FAULT_ODB=build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb FAULT_OUT=build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb FAULT_SITES=build/flow/results/asap7/cuprite_ple/lanes$lanes/bitslice_sites.txt openroad -exit -no_init -no_splash -threads 1 tests/faults/move_register.tcl"
+command = "make check-final LANES=$lanes NUM_CORES=1 -o build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb"
+says = "FAIL: bit-slice: "
+needs = ["build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb", "build/flow/results/asap7/cuprite_ple/lanes$lanes/2_2_scan.odb", "build/flow/results/asap7/cuprite_ple/lanes$lanes/bitslice_sites.txt"]
+
+[[fault]]
+name = "final_slvt_share"
+build = "FAULT_ODB=build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb FAULT_OUT=build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb openroad -exit -no_init -no_splash -threads 1 tests/faults/slvt_share.tcl"
+command = "make check-final LANES=$lanes NUM_CORES=1 -o build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb"
+says = "FAIL: SLVT 35.0%"
+needs = ["build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb", "build/flow/results/asap7/cuprite_ple/lanes$lanes/2_2_scan.odb", "build/flow/results/asap7/cuprite_ple/lanes$lanes/bitslice_sites.txt"]
+
+[[fault]]
+name = "scan_chain_links_swapped"
+build = "FAULT_ODB=build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb FAULT_OUT=build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb FAULT_CHAINS=build/flow/results/asap7/cuprite_ple/lanes$lanes/scan_chains.txt openroad -exit -no_init -no_splash -threads 1 tests/faults/swap_chain_links.tcl"
+command = "make scan-shift-final LANES=$lanes -o build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb"
+says = "flops expected"
+needs = ["build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb", "build/flow/results/asap7/cuprite_ple/lanes$lanes/scan_chains.txt"]
+
+[[fault]]
+name = "floorplan_bank_flipped"
+build = "FAULT_ODB=build/flow/results/asap7/cuprite_ple/lanes$lanes/3_2_global_place.odb FAULT_OUT=build/flow/results/asap7/cuprite_ple/lanes$lanes/3_2_global_place.odb openroad -exit -no_init -no_splash -threads 1 tests/faults/flip_bank.tcl"
+command = "make check-floorplan LANES=$lanes NUM_CORES=1 -o build/flow/results/asap7/cuprite_ple/lanes$lanes/3_2_global_place.odb"
+says = "orientation R0 (MY)"
+needs = ["build/flow/results/asap7/cuprite_ple/lanes$lanes/3_2_global_place.odb"]
+
+[[fault]]
+patch = "tests/faults/sequencer_state_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+patch = "tests/faults/compactor_group_entry.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+patch = "tests/faults/cfg_reset_repeat.patch"
+fails = "bench:run/test=cfg_reset"
+
+[[fault]]
+patch = "tests/faults/clk_reset_served.patch"
+fails = "bench:run/test=clk_reset"
+
+[[fault]]
+patch = "tests/faults/fill_ready_reset.patch"
+fails = "bench:run/test=port_resets"
