@@ -20,10 +20,223 @@ proc stamp {file first_line} {
     file rename -force $temporary $file
 }
 
+# clock of each clock port
+proc clock_sources {} {
+    set clock_of {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            dict set clock_of [get_full_name $source] [get_name $clock]
+        }
+    }
+    return $clock_of
+}
+
+# Setup and hold margins in ps of every data input, keyed by port, clock,
+# check (setup_rising and so on) and input transition. They are searched as
+# write_timing_model does: an unclocked arrival at the port, the worst path
+# to each endpoint, data arrival against the capture clock's latency and the
+# library check.
+proc input_margins {} {
+    sta::set_use_default_arrival_clock 1
+    set inputs {}
+    foreach port [all_inputs] {
+        if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+            lappend inputs $port
+        }
+    }
+    set_input_delay 0 $inputs
+
+    set margins {}
+    foreach port $inputs {
+        foreach transition {rise fall} {
+            foreach side {max min} {
+                set ends [find_timing_paths -${transition}_from $port -path_delay $side \
+                    -group_path_count 1000000 -endpoint_path_count 1]
+                foreach end $ends {
+                    set edge [$end target_clk_edge]
+                    if {$edge eq "NULL"} continue
+                    set arrival [$end data_arrival_time]
+                    set latency [$end target_clk_delay]
+                    set check [$end margin]
+                    if {$side eq "max"} {
+                        set margin [expr {$arrival - $latency + $check}]
+                        set type setup
+                    } else {
+                        set margin [expr {$latency - $arrival + $check}]
+                        set type hold
+                    }
+                    set edge_name [dict get {^ rising v falling} [$edge transition]]
+                    set key [list [get_full_name $port] [get_name [$edge clock]] ${type}_$edge_name $transition]
+                    set margin [sta::time_sta_ui $margin]
+                    if {![dict exists $margins $key] || $margin > [dict get $margins $key]} {
+                        dict set margins $key $margin
+                    }
+                }
+            }
+        }
+    }
+
+    unset_input_delay $inputs
+    sta::set_use_default_arrival_clock 0
+    return $margins
+}
+
+# The model's setup and hold values replaced by the derated ones, after
+# every value written has been matched by the search without derates
+proc replace_checks {text nominal derated view} {
+    set clock_of [clock_sources]
+
+    set lines {}
+    set pin ""
+    set related ""
+    set type ""
+    set transition ""
+    set replaced {}
+    set worst_shift 0.0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+        } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> transition]} {
+        } elseif {$transition ne "" && [regexp {^(\s*values\(")([^"]+)("\);\s*)$} $line -> head value tail]} {
+            if {![dict exists $clock_of $related]} {
+                error "views: $pin has a $type arc on $related, which is not a clock source"
+            }
+            set key [list $pin [dict get $clock_of $related] $type $transition]
+            if {![dict exists $nominal $key] || ![dict exists $derated $key]} {
+                error "views: the path search found no $type ($transition) of $pin against $related"
+            }
+            if {abs([dict get $nominal $key] - $value) > 0.01} {
+                error "views: $pin $type ($transition) against $related is $value ps in the model and [dict get $nominal $key] ps by the path search"
+            }
+            set margin [dict get $derated $key]
+            set worst_shift [expr {max($worst_shift, abs($margin - $value))}]
+            set line [format "%s%.5f%s" $head $margin $tail]
+            dict set replaced $key 1
+            set transition ""
+        } elseif {[regexp {^(\s*comment\s*:\s*)"";\s*$} $line -> head]} {
+            set line "$head\"Setup and hold with the derates of func.sdc, delays without derate, no port drivers or loads, $::views_input_transition ps input transition\";"
+        }
+        lappend lines $line
+    }
+
+    foreach key [dict keys $derated] {
+        if {![dict exists $replaced $key]} {
+            error "views: the model has no arc for [join $key { }] ([dict get $derated $key] ps)"
+        }
+    }
+    puts [format "views: %d setup and hold values of the %s model derated, by up to %.1f ps" \
+        [dict size $replaced] $view $worst_shift]
+    return [join $lines \n]
+}
+
+# Late less early arrival in ps at every output, keyed by port, clock and
+# output transition, for paths launched and captured by the same clock
+proc output_spreads {} {
+    set outputs [all_outputs]
+    foreach clock [all_clocks] {
+        set_output_delay 0 -clock $clock -add_delay $outputs
+    }
+
+    set spreads {}
+    foreach port $outputs {
+        foreach transition {rise fall} {
+            set arrivals {}
+            foreach side {max min} {
+                set ends [find_timing_paths -${transition}_to $port -path_delay $side \
+                    -group_path_count 1 -endpoint_path_count 1]
+                foreach end $ends {
+                    set clock [get_name [$end target_clk]]
+                    if {[get_name [get_property $end startpoint_clock]] ne $clock} continue
+                    dict set arrivals $clock $side [sta::time_sta_ui [$end data_arrival_time]]
+                }
+            }
+            dict for {clock arrival} $arrivals {
+                if {[dict size $arrival] != 2} {
+                    error "views: [get_full_name $port] has a $transition path from $clock on one side only"
+                }
+                dict set spreads [list [get_full_name $port] $clock $transition] \
+                    [expr {[dict get $arrival max] - [dict get $arrival min]}]
+            }
+        }
+    }
+
+    foreach clock [all_clocks] {
+        unset_output_delay -clock $clock $outputs
+    }
+    return $spreads
+}
+
+# The early model: the late model with every clock-to-output delay table
+# lowered by the spread between late and early arrival at that output
+proc early_model {text spreads view} {
+    set clock_of [clock_sources]
+
+    set lines {}
+    set pin ""
+    set related ""
+    set type ""
+    set table ""
+    set lowered {}
+    set largest 0.0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set type ""
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+            if {$type eq "falling_edge"} {
+                error "views: $pin has a falling_edge arc, which the early model does not handle"
+            }
+        } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
+        } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+            set table ""
+        } elseif {$type eq "rising_edge" && $table ne "" && [regexp {^(\s*values\(")([^"]+)("\);\s*)$} $line -> head values tail]} {
+            set key [list $pin [dict get $clock_of $related] $table]
+            if {![dict exists $spreads $key]} {
+                error "views: no early arrival at $pin ($table) from $related"
+            }
+            set spread [dict get $spreads $key]
+            set largest [expr {max($largest, $spread)}]
+            set early {}
+            foreach value [split $values ,] {
+                lappend early [format %.5f [expr {[string trim $value] - $spread}]]
+            }
+            set line "$head[join $early {,}]$tail"
+            dict set lowered $key 1
+            set table ""
+        } elseif {[regexp {^(library \()(\w+)(\) \{)$} $line -> head name tail]} {
+            set line "$head${name}_early$tail"
+        } elseif {[regexp {^(\s*comment\s*:\s*")(.*)(";\s*)$} $line -> head comment tail]} {
+            set line "${head}Early clock-to-output, for min analysis beside the late model. $comment$tail"
+        }
+        lappend lines $line
+    }
+
+    foreach key [dict keys $spreads] {
+        if {![dict exists $lowered $key]} {
+            error "views: the model has no clock-to-output arc for [join $key { }]"
+        }
+    }
+    puts [format "views: %d clock-to-output tables of the %s early model lowered, by up to %.1f ps" \
+        [dict size $lowered] $view $largest]
+    return [join $lines \n]
+}
+
 if {$view eq "layout"} {
     # abstract, netlist and constraints, both corners loaded
+    # The final SPEF goes in ahead of the SDC, so that the written port
+    # budgets count from the extracted mean clock arrival.
     source $::env(SCRIPTS_DIR)/util.tcl
-    load_stage $database
+    load_stage $database "" [file rootname $database].spef
 
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
     stamp $views/$design.lef "# Generated by make views from $source_name, not edited by hand"
@@ -68,8 +281,37 @@ if {$view eq "layout"} {
         estimate_parasitics -placement
     }
 
+    # model as OpenSTA writes it
+    # write_timing_model sets the SDC's derates aside while it searches, so
+    # its setup and hold arcs come out without them. Those arcs are found
+    # again below with the derates, and the file is written from that.
     set liberty $views/${design}_$view.lib
-    write_timing_model -library_name ${design}_$view -cell_name $design $liberty
-    stamp $liberty "/* Generated by make views from $source_name, $view corner, $parasitics, not edited by hand */"
-    puts "views: $liberty ($parasitics)"
+    set nominal $views/${design}_$view.nominal.lib
+    write_timing_model -library_name ${design}_$view -cell_name $design $nominal
+    set in [open $nominal]
+    set text [read $in]
+    close $in
+    file delete $nominal
+
+    # The same search without derates must give write_timing_model's own
+    # figures, or the derated ones can't stand in for them.
+    set derated [input_margins]
+    unset_timing_derate
+    set nominal_margins [input_margins]
+    set text [replace_checks $text $nominal_margins $derated $view]
+
+    # A Liberty arc has one delay, which write_timing_model takes from the
+    # latest path, and OpenSTA keeps only the first of two arcs between the
+    # same pins. So the early clock-to-output goes into a model of its own,
+    # which the top reads as its min library.
+    set early_text [early_model $text [output_spreads] $view]
+
+    set early_liberty $views/${design}_${view}_early.lib
+    foreach {file content kind} [list $liberty $text "" $early_liberty $early_text "early model, "] {
+        set out [open $file w]
+        puts -nonewline $out $content
+        close $out
+        stamp $file "/* Generated by make views from $source_name, $view corner, $kind$parasitics, not edited by hand */"
+        puts "views: $file ($parasitics)"
+    }
 }

@@ -45,6 +45,7 @@ esac
 # the project's own checks
 step check_final make check-final LANES="$lanes" NUM_CORES=8
 step report_classes make report-classes LANES="$lanes" NUM_CORES=8
+step check_models make check-models LANES="$lanes" NUM_CORES=8
 step scan_shift_final make scan-shift-final LANES="$lanes"
 step xcheck make xcheck
 
