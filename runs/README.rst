@@ -107,6 +107,43 @@ sign-off command's check of the routed database.
      - 8,216
      - 60,787
 
+   * - 008 main
+     - e214c14
+     - 6
+     - GDS from a clean checkout, whole sign-off run (FAIL, setup)
+     - -0.2
+     - -0.0002
+     - +5.7
+     - 0
+     - 0
+     - 8,184
+     - 60,559
+
+   * - 009 ECO
+     - e214c14
+     - 6
+     - ECO and final stages of run 008 again, slack, clocks and slew only (FAIL, setup)
+     - -2.3
+     - -0.011
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+
+   * - 010 main
+     - e214c14
+     - 6
+     - GDS from a clean checkout with a two-pass ECO, whole sign-off run (SIGNOFF PASS)
+     - +15.4
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 8,184
+     - 60,557
+
 Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``,
 ``003-trial-lanes10.rst``, ``004-trial-cts-grt.rst``, ``005-route.rst``,
-``006-eco.rst``, ``007-eco-slew.rst``.
+``006-eco.rst``, ``007-eco-slew.rst``, ``008-clean-skid-columns.rst``,
+``010-clean-two-pass-eco.rst`` (run 009 is described there).
