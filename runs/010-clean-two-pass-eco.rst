@@ -14,10 +14,10 @@ whole sign-off run passed and renewed ``runs/signoff.csv``::
 
 The lock check is not applicable in a clone outside the project's
 workspace, and passes in the working checkout (``signoff run --only lock``).
-``make check-final``, ``make report-classes``, ``make check-models``,
-``make scan-shift-final`` and ``make xcheck`` were run on this run's final
-database beside its sign-off run, with make told not to rebuild the
-database or the views, and each passed::
+After the sign-off run, ``make signoff`` ran the project's own checks
+(``make check-final``, ``make report-classes``, ``make check-models``,
+``make scan-shift-final`` and ``make xcheck``), which all passed, and it
+ended with ``signed off``::
 
    pass: bit-slice: 4982 registers, 0 missing, 0 beyond 2.0 um, largest distance 0.000 um, 0 of the 4982 lane, compactor and gather registers without a site, 0 unknown lines, report exit 0
    pass: SLVT 13.2% of 60557 standard cells, taps, fillers and decaps left out (28% at most)
