@@ -131,10 +131,12 @@ if {$pass eq "design"} {
     # setup and hold repair on extracted wires
     # Setup gets the clock-tree stage's 10 ps margin, for the nets that are
     # routed again after it. Hold is repaired after setup, with the delay
-    # cells free.
+    # cells free. Its 10 ps margin leaves room for flat timing at the chip
+    # level, where a block's own hold paths read a few ps worse than alone
+    # (run 010 left +1.9 ps at FF after a 5 ps margin here).
     repair_timing -setup -setup_margin 10 -skip_last_gasp -max_iterations 300
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 }
 
 # Only new and resized cells move in legalization.
