@@ -51,3 +51,14 @@ check-models: $(addprefix $(VIEWS_DIR)/cuprite_ple,_slow.lib _fast.lib _slow_ear
 		|| { grep -h "check-models:\|Error" $$log; echo "check-models: FAIL, the model session at the $$corner corner stopped"; exit 1; }; \
 	done
 	$(MODEL_CHECK_ENV) MODEL_CHECK_STEP=compare tclsh scripts/check_models.tcl
+
+# The LEF and the Liberty models are committed under views/ from the
+# signed-off database, and the sign-off command compares them with the ones
+# built here.
+HANDOFF_FILES = $(addprefix $(VIEWS_DIR)/cuprite_ple,.lef _slow.lib _fast.lib _slow_early.lib _fast_early.lib)
+
+.PHONY: update-views
+
+update-views: $(HANDOFF_FILES)
+	mkdir -p views
+	cp $(HANDOFF_FILES) views/

@@ -95,6 +95,16 @@ what = "constant_output"
 names = ["pair0_data[58]", "pair0_data[59]", "pair0_data[118]", "pair0_data[119]", "pair1_data[58]", "pair1_data[59]", "pair1_data[118]", "pair1_data[119]", "pair2_data[58]", "pair2_data[59]", "pair2_data[118]", "pair2_data[119]", "pair3_data[58]", "pair3_data[59]", "pair3_data[118]", "pair3_data[119]"]
 reason = "bits 59:58 and 119:118 of a pair are the zero top bits of its two 12-bit slot fields"
 
+# Hand-off views committed under views/, against those that make views
+# builds from this database
+[[rebuilt]]
+committed = "views/cuprite_ple.lef"
+built = "build/flow/results/asap7/cuprite_ple/lanes$lanes/views/cuprite_ple.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/flow/results/asap7/cuprite_ple/lanes$lanes/views/*.lib"
+
 # Planted faults
 # A database fault overwrites a built file in the copy that sign-off makes.
 # make gets -o on that file, so that it never rebuilds the stages behind it,
@@ -126,6 +136,13 @@ build = "FAULT_ODB=build/flow/results/asap7/cuprite_ple/lanes$lanes/3_2_global_p
 command = "make check-floorplan LANES=$lanes NUM_CORES=1 -o build/flow/results/asap7/cuprite_ple/lanes$lanes/3_2_global_place.odb"
 says = "orientation R0 (MY)"
 needs = ["build/flow/results/asap7/cuprite_ple/lanes$lanes/3_2_global_place.odb"]
+
+[[fault]]
+name = "model_table_scaled"
+build = "tclsh tests/faults/scale_model_table.tcl build/flow/results/asap7/cuprite_ple/lanes$lanes/views/cuprite_ple_slow.lib"
+command = "make check-models LANES=$lanes NUM_CORES=1 -o build/flow/results/asap7/cuprite_ple/lanes$lanes/views/cuprite_ple_slow.lib -o build/flow/results/asap7/cuprite_ple/lanes$lanes/views/cuprite_ple_fast.lib -o build/flow/results/asap7/cuprite_ple/lanes$lanes/views/cuprite_ple_slow_early.lib -o build/flow/results/asap7/cuprite_ple/lanes$lanes/views/cuprite_ple_fast_early.lib"
+says = "check-models: FAIL"
+needs = ["build/flow/results/asap7/cuprite_ple/lanes$lanes/6_final.odb", "build/flow/results/asap7/cuprite_ple/lanes$lanes/views/cuprite_ple_slow.spef", "build/flow/results/asap7/cuprite_ple/lanes$lanes/views/cuprite_ple_fast.spef"]
 
 [[fault]]
 patch = "tests/faults/sequencer_state_reset.patch"
