@@ -11,7 +11,8 @@ and the scan ports come in on the west edge. The block is built for 941 ps on
 and the floorplan and clocking in *Cuprite-PLE plan*.
 
 Figures marked run 008 were measured on the databases of that build with
-short OpenROAD queries. Every other number comes from the flow scripts and
+short OpenROAD queries, and those marked run 011 by ``make
+integration-figures`` on the final database of run 011. Every other number comes from the flow scripts and
 constraints.
 
 
@@ -320,12 +321,12 @@ balanced against the block's registers and not against its clock port.
      - ``clk`` for chains 0 to 15, ``cfg_clk`` for chain 16, ``shift`` only
 
 The insertion delay below runs from the clock port to the clock pins of the
-flops and the SRAM macros (run 008, final database with its extracted
+flops and the SRAM macros (run 011, final database with its extracted
 parasitics). Each corner was timed in a session of its own with only that
 corner's libraries loaded, with the timing models' edge rate at the port (40
 ps at SS, 20 ps at FF), no driving cell and no derate, since the top applies
 its own. The mean is taken over every sink, each midway between its early and
-late arrival, as the port budgets count it. The SRAM clock pins are the
+late arrival. The port budgets take the same mean over the flops alone. The SRAM clock pins are the
 earliest sinks of ``clk``.
 
 .. list-table::
@@ -342,7 +343,7 @@ earliest sinks of ``clk``.
    * - ``clk``
      - SS
      - 7,663
-     - 231.6
+     - 231.5
      - 280.1
      - 309.0
      - 21.9
@@ -352,7 +353,7 @@ earliest sinks of ``clk``.
      - 150.1
      - 180.2
      - 202.2
-     - 21.9
+     - 22.8
    * - ``cfg_clk``
      - SS
      - 87
@@ -366,7 +367,7 @@ earliest sinks of ``clk``.
      - 42.1
      - 44.5
      - 46.9
-     - 5.2
+     - 5.7
 
 The ``clk`` port drives the inputs of two BUFx24 cells and the ``cfg_clk``
 port one, so the port nets are short.
@@ -412,7 +413,7 @@ every clock gate, so the gated registers shift too.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The clk flops are dealt
 to chains 0 to 15 in bands from south to north, and chain 16 holds the
-cfg_clk flops. The lengths below are those of the stitch stage of run 008
+cfg_clk flops. The lengths below are those of the stitch stage of run 011
 (``scan_chains.txt``), 7,740 flops in all.
 
 .. list-table::
@@ -442,7 +443,7 @@ A full load or unload takes 479 shift cycles, 4.79 us at 100 MHz.
 register on the way. The tester or the chip's test controller has to change
 it long enough before the next capture or shift edge for it to settle at
 every scan flop. The figures below are at SS with the port's input delay at 0
-and a 40 ps edge at the port (run 008, final database, extracted
+and a 40 ps edge at the port (run 011, final database, extracted
 parasitics).
 
 .. list-table::
@@ -453,14 +454,14 @@ parasitics).
      - Nominal (ps)
      - 5% late derate (ps)
    * - Latest arrival at a scan flop's SE pin
-     - 374.5
-     - 393.2
-   * - Earliest arrival at a scan flop's SE pin
+     - 374.6
+     - 393.4
+   * - First scan flop's SE pin to settle (its latest arrival)
      - 259.0
      -
    * - Latest arrival at a clock gate's test enable
-     - 377.0
-     - 395.8
+     - 377.1
+     - 396.0
    * - Worst transition at a scan flop's SE pin
      - 145.4
      -
@@ -468,7 +469,7 @@ parasitics).
 The latest flop is ``filter[5].lane_unit/home_atom[58]``, four buffers from
 the port. The port itself drives one buffer input, about 1.1 fF with its wire,
 so the chip's driver adds little (3.7 ps for the BUFx2 of the block's
-constraints). A change at the port therefore settles at every scan flop
+constraints, run 008). A change at the port therefore settles at every scan flop
 within about 400 ps at SS, and the flops' own setup time comes on top.
 
 
@@ -478,6 +479,11 @@ Views
 The repository's Makefile builds every view from its own checkout. ``make
 gds`` writes the layout and ``make views`` the rest, into
 ``build/flow/results/asap7/cuprite_ple/lanes6/`` and its ``views/`` folder.
+The LEF and the four Liberty models of the signed-off database are also
+committed, in the repository's own ``views/`` folder, and every sign-off run
+compares them with the ones it has just built (Liberty figures within 1% or
+0.5 ps). ``make update-views`` copies them there after a new sign-off. The
+GDS, netlist, SPEF and SDC are large and are only built.
 
 .. list-table::
    :header-rows: 1

@@ -443,7 +443,10 @@ fast views.
 
 Hold at the ports is checked with a minimum delay of zero, and each input path
 needs at least the flop's hold time plus 8 ps and the port-register skew. The
-flow inserts hold buffers where the fast corner needs them.
+flow inserts hold buffers where the fast corner needs them. The last ECO
+repairs hold with a margin of 10 ps over the 8 ps uncertainty, because a
+chip that times the sixteen copies flat sees a block's inner hold paths a few
+picoseconds worse than the block alone does.
 
 
 Crossings and resets
@@ -626,6 +629,8 @@ Bit-slice columns
 A placement script puts every lane, compactor and gather pipeline register in
 bit-ordered columns, bit 0 southmost. After optimization each register stays
 within 2 um of its scripted site, and the script reports the largest distance.
+``make bitslice-picture`` draws the sited registers of the final database in
+the colour of their group over the other cells.
 
 A lane strip is 132.03/``LANES`` um tall and has floor(489/``LANES``) rows, 81
 at ``LANES`` = 6. A column leaves the edge row of its strip free on each side. A
