@@ -143,7 +143,20 @@ sign-off command's check of the routed database.
      - 8,184
      - 60,557
 
+   * - 011 ECO
+     - e214c14
+     - 6
+     - ECO with a 10 ps hold margin on run 010's routed database, GDS, views, whole sign-off run (SIGNOFF PASS)
+     - +14.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,190
+     - 60,612
+
 Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``,
 ``003-trial-lanes10.rst``, ``004-trial-cts-grt.rst``, ``005-route.rst``,
 ``006-eco.rst``, ``007-eco-slew.rst``, ``008-clean-skid-columns.rst``,
-``010-clean-two-pass-eco.rst`` (run 009 is described there).
+``010-clean-two-pass-eco.rst`` (run 009 is described there),
+``011-hold-margin.rst``.

@@ -6,16 +6,16 @@ cuprite_ple,bench_replay_full_cycles,678
 cuprite_ple,bench_replay_latency_cycles,6
 cuprite_ple,bench_replay_pairs_per_cycle,3.8652
 cuprite_ple,build_pairs_per_lane_cycle,0.997083
-cuprite_ple,cell_area_um2,8184.4
+cuprite_ple,cell_area_um2,8190.01
 cuprite_ple,core_area_um2,24404.7
 cuprite_ple,die_area_um2,25194.8
 cuprite_ple,excepted_endpoints,992
 cuprite_ple,exceptions,18
-cuprite_ple,hold_slack_ns,0.001876
+cuprite_ple,hold_slack_ns,0.006029
 cuprite_ple,max_delays_ns,0.941
 cuprite_ple,period_ns,0.941
-cuprite_ple,power_mw,55.6755
-cuprite_ple,setup_slack_ns,0.015438
+cuprite_ple,power_mw,55.6757
+cuprite_ple,setup_slack_ns,0.014749
 cuprite_ple,synth_cells,59890
 cuprite_ple,timed_endpoints,33154
-cuprite_ple,wire_length_um,433279
+cuprite_ple,wire_length_um,433331

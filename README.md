@@ -9,46 +9,50 @@ positions and sends four pairs a cycle to the force pipelines. It is one flat
 ASAP7 macro with six SRAM macros, built for 941 ps (1.0625 GHz) at the slow
 corner, at LANES = 6.
 
-![Routed layout, run 010, power grid hidden](runs/010-final-layout.png)
+![Routed layout, run 011, power grid hidden](runs/011-final-layout.png)
 
-**Status: signed off at commit 452b841 (run 010).** One `make signoff` from
-a clean checkout of that commit, with an empty `build/`, built every stage to
-GDS and the views, and the whole sign-off run ended SIGNOFF PASS with
-`signoff/pending` empty. The project's own checks passed on the same final
-database. The RTL is frozen at commit e214c14, and the outline is fixed at a
-die of 187.002 x 134.73 um and a core of 184.842 x 132.03 um (1.4:1). The
-layout and timing figures below come from run 010, and the function figures
-from the sign-off command's bench on the same RTL. The commits after 452b841
-add only documents and run records. Release 1.0 is not made yet.
+**Status: signed off in run 011; this commit is the candidate for release
+1.0.** Run 011 added a 10 ps hold margin to the last ECO and rebuilt the ECO,
+final, GDS and view stages of run 010 in the working checkout, and the whole
+sign-off run ended SIGNOFF PASS with `signoff/pending` empty and the
+committed views equal to the rebuilt ones. The project's own checks passed
+on the same final database. Run 010, one `make signoff` from a clean
+checkout of commit 452b841, had ended SIGNOFF PASS before the margin was
+raised. Release 1.0 is made by a clean `make signoff SIGNOFF_ARGS=--release`
+at this commit, and is not made yet. The RTL is frozen at commit e214c14,
+and the outline is fixed at a die of 187.002 x 134.73 um and a core of
+184.842 x 132.03 um (1.4:1). The layout and timing figures below come from
+run 011, and the function figures from the sign-off command's bench on the
+same RTL.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| main clock, `func` | 941 ps at SS, 5% OCV, 28 ps setup uncertainty | setup +15.4 ps, extracted (list buffer 0 to the replay queue) | run 010, `signoff` |
-| hold at SS and FF | not negative, 8 ps uncertainty | +19.4 ps at SS, +1.9 ps at FF (a scan link) | run 010, `signoff` |
-| scan shift, `shift` | 100 MHz | setup +244.7 ps, hold +1.9 ps at FF | run 010, `signoff` |
-| port budgets and port-register skew | 515 ps fill, 375 ps pairs, 2.5 ns control; registers within 5% of the period of their mean | every port budget as specified; port registers 16.6 ps from their mean at SS (bar 47.05 ps) | run 010, `signoff` |
-| size | about 50,000 placed cells, at most 100,000 | 59,890 synthesized, 60,557 placed (taps and fill left out) | run 010 |
-| outline | 1.4:1 at 56% starting utilization | 184.842 x 132.03 um core, 55.7% from the scan netlist, 56.6% after routing | run 010, `make check-final` |
-| Vt mix | SLVT at most 28% of cells | 13.2% | run 010, `make check-final` |
-| bit-slice registers | within 2 um of their sites | 4,982 registers, every lane, compactor and gather register, largest distance 0.000 um on the final database | run 010, `make check-final` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over, worst slew 286 ps against 320 | run 010, `signoff` |
-| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | run 010, `signoff` |
-| routing, antennas | clean | 0 router markers, 0 opens and shorts, no antenna violation (the kit has no antenna rules) | run 010, `signoff` |
-| DRC, LVS | no class of error beyond a stock block's | 258 rules of the kit's DRC deck pass; LVS traced clean (the kit has no LVS deck) | run 010, `signoff` |
-| static IR drop | 2% per rail, 5 mW per SRAM macro | 1.19% on VSS, 1.15% on VDD (estimate) | run 010, `signoff` |
-| power | | 55.7 mW, 48.0 mW of it in the SRAM macros, on the workload at TT (estimate) | run 010, `signoff` |
-| Liberty models | SS and FF | late and early models a corner, every port within 2 ps of flat timing (largest 1.07 ps) | run 010, `make check-models` |
+| main clock, `func` | 941 ps at SS, 5% OCV, 28 ps setup uncertainty | setup +14.7 ps, extracted (list buffer 0 to the replay queue) | run 011, `signoff` |
+| hold at SS and FF | not negative, 8 ps uncertainty | +23.7 ps at SS; +6.0 ps at FF into position bank 1 (estimate), +10.0 ps between flops | run 011, `signoff` |
+| scan shift, `shift` | 100 MHz | setup +244.7 ps, hold +6.0 ps at FF | run 011, `signoff` |
+| port budgets and port-register skew | 515 ps fill, 375 ps pairs, 2.5 ns control; registers within 5% of the period of their mean | every port budget as specified; port registers 16.6 ps from their mean at SS (bar 47.05 ps) | run 011, `signoff` |
+| size | about 50,000 placed cells, at most 100,000 | 59,890 synthesized, 60,612 placed (taps and fill left out) | run 011 |
+| outline | 1.4:1 at 56% starting utilization | 184.842 x 132.03 um core, 55.7% from the scan netlist, 56.6% after routing | run 011, `make check-final` |
+| Vt mix | SLVT at most 28% of cells | 13.2% | run 011, `make check-final` |
+| bit-slice registers | within 2 um of their sites | 4,982 registers, every lane, compactor and gather register, largest distance 0.000 um on the final database ([picture](runs/011-bitslice-columns.png)) | run 011, `make check-final` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over, worst slew 286 ps against 320 | run 011, `signoff` |
+| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | run 011, `signoff` |
+| routing, antennas | clean | 0 router markers, 0 opens and shorts, no antenna violation (the kit has no antenna rules) | run 011, `signoff` |
+| DRC, LVS | no class of error beyond a stock block's | 258 rules of the kit's DRC deck pass; LVS traced clean (the kit has no LVS deck) | run 011, `signoff` |
+| static IR drop | 2% per rail, 5 mW per SRAM macro | 1.19% on VSS, 1.15% on VDD (estimate) | run 011, `signoff` |
+| power | | 55.7 mW, 48.0 mW of it in the SRAM macros, on the workload at TT (estimate) | run 011, `signoff` |
+| Liberty models | SS and FF | late and early models a corner, every port within 2 ps of flat timing (largest 1.07 ps); LEF and Liberty committed in `views/` and equal to the rebuilt ones | run 011, `make check-models`, `signoff` |
 | build throughput | at least 0.95 x LANES pairs a cycle | 5.9825 at LANES 6 (0.997 per lane) | bench `test=workload` |
 | replay throughput | at least 3.8 pairs a cycle | 3.8652 | bench `test=workload` |
 | replay latency | at most 6 cycles | 6 | bench `test=workload`, `test=review` |
 | coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | `signoff`, coverage |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff`, mutants |
-| equivalence, RTL match, crossings | proved | final netlist proved equal to the synthesized netlist and to the RTL; every crossing listed and of its scheme | run 010, `signoff` |
-| gate-level simulation | bench passes on both netlists | passes, every bench run on both netlists from three random starts and all ones | run 010, `signoff` |
-| faults | each own check and the review's design faults caught | 9 of 9 planted faults caught | run 010, `signoff` |
-| scan | 16 chains on clk, one on cfg_clk | 16 chains of 478 or 479 flops and one of 85, flushed on the final netlist by `make scan-shift-final` | run 010 |
+| equivalence, RTL match, crossings | proved | final netlist proved equal to the synthesized netlist and to the RTL; every crossing listed and of its scheme | run 011, `signoff` |
+| gate-level simulation | bench passes on both netlists | passes, every bench run on both netlists from three random starts and all ones | run 011, `signoff` |
+| faults | each own check and the review's design faults caught | 10 of 10 planted faults caught | run 011, `signoff` |
+| scan | 16 chains on clk, one on cfg_clk | 16 chains of 478 or 479 flops and one of 85, flushed on the final netlist by `make scan-shift-final` | run 011 |
 | four-state check | no control output unknown after reset | 1,638 samples, none unknown (`make xcheck`) | RTL |
 
 Figures that pass through an SRAM macro rest on the kit's typical-only view
@@ -72,20 +76,22 @@ model checks, the four-state simulation, `signoff --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 the floorplan check, and `signoff --early`. `make signoff` rebuilds all of it
 from a clean checkout and runs the sign-off command, whose faults check
-plants nine faults in the project's own checks and the design, and the
+plants ten faults in the project's own checks and the design, and the
 project's own checks: scan shift on the final netlist, the four-state
 simulation, SLVT share, outline, utilization, bit-slice sites with a count of
 every register of the three units, port-register clocks, the worst path of
 each class, and the Liberty models against flat timing. Each own check was
 seen to fail on a damaged input.
 
+The LEF and the four Liberty models of run 011 are committed in `views/`,
+and the sign-off command proves them equal to the ones it rebuilds.
+
 Open:
-- Hold at FF has 1.9 ps on one scan link, and the SRAM read path into the
-  replay queue 15.4 ps of setup, on extracted wires with the SRAMs'
-  typical-only views.
-- The LEF and Liberty views are not committed, so the sign-off command's
-  rebuilt check has nothing to compare, and no fault is planted in the
-  Liberty model check yet. Release 1.0 is not made.
+- Release 1.0 is not made yet: its clean `make signoff` with `--release`
+  runs at this commit.
+- The thinnest figures rest on the SRAMs' typical-only views: hold at FF
+  from a fill register into position bank 1 (+6.0 ps) and the list buffer
+  read into the replay queue (+14.7 ps of setup at SS).
 - A home-set write enable stuck at 1 for bank 0 (mutant 20) survives. Bank 0
   reads home lane 1 only for a group whose first slot is 3 modulo 4, and at
   LANES 6 every first slot is a multiple of 6, so no bench at this lane count
@@ -102,13 +108,19 @@ Open:
 - The ECO keeps its own split of nets with a load over 300 ps of slew,
   because the resizer judges the nets it changes on wire load models after
   `read_spef` (run 008).
-- There is no picture of the bit-slice columns alone.
+- The integration notes take the pin, strap and bit-slice site figures from
+  run 008 and the clock and `scan_en` figures from run 011. The scripts of
+  the stages that place pins, straps and sites have not changed since run
+  008, but those figures were not measured again.
+- The ECO reroutes a net when the place or orientation of its pins changes,
+  and not when a cell is resized in place, so a resized cell keeps its old
+  wires. Routing and LVS passed on every ECO so far, but the rule is weak.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys, Verilator, Icarus
-Verilog, KLayout and Python 3. The ASAP7 kit and its fakeram macros come from
+Verilog, KLayout, Python 3 and ImageMagick (`convert`, for the pictures). The ASAP7 kit and its fakeram macros come from
 the flow's platform folder; no kit file is copied here.
 
 ## Use
@@ -122,6 +134,9 @@ the flow's platform folder; no kit file is copied here.
 | `make cts`, `global-route` | clock trees with timing repair, and global routing with repair |
 | `make route`, `eco`, `final`, `gds` | fillers and detailed routing, the two ECO passes on the routed database (port buffer and slew, then setup and hold, each on the extraction of the database before it), the final database with extracted timing, and the GDS |
 | `make views` | LEF, late and early Liberty and SPEF for each corner, netlist and SDC, in `build/flow/results/asap7/cuprite_ple/lanes6/views` |
+| `make update-views` | copies the LEF and Liberty models of the final database into `views/`, after a new sign-off |
+| `make integration-figures` | clock insertion at SS and FF, `scan_en` settling and chain lengths for the integration notes |
+| `make bitslice-picture` | the bit-slice registers of the final database, coloured by group |
 | `make check-models` | every port timed flat on the final database and through the Liberty models, at both corners, within 2 ps |
 | `make report-classes` | the worst setup path at SS and hold path at FF of each class, in both modes |
 | `make check-final` | the project's checks on the final database: SLVT share, outline, bit-slice sites, utilization and port-register clocks |
@@ -147,4 +162,5 @@ missing and calls `make ci`.
 | `scripts/` | CI, `make signoff`, the floorplan and final checks, the scan and four-state simulations |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `doc/` | plan, interface specification, design review, integration notes |
+| `views/` | LEF and Liberty models of the signed-off database, generated by `make views` |
 | `runs/` | run table and records |
