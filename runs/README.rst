@@ -155,8 +155,20 @@ sign-off command's check of the routed database.
      - 8,190
      - 60,612
 
+   * - 012 release
+     - e214c14
+     - 6
+     - Release 1.0: GDS from a clean checkout of d8bb6e1, whole sign-off run with --release (SIGNOFF PASS)
+     - +14.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 8,190
+     - 60,612
+
 Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``,
 ``003-trial-lanes10.rst``, ``004-trial-cts-grt.rst``, ``005-route.rst``,
 ``006-eco.rst``, ``007-eco-slew.rst``, ``008-clean-skid-columns.rst``,
 ``010-clean-two-pass-eco.rst`` (run 009 is described there),
-``011-hold-margin.rst``.
+``011-hold-margin.rst``, ``012-release-1.0.rst``.

@@ -276,7 +276,7 @@ if {$step eq "measure"} {
     lappend lines [format "scan_en at SS, input delay 0, %.0f ps edge at the port, no driving cell" [dict get $slow transition]]
     lappend lines [format "%-46s %12s %22s" figure "nominal (ps)" "5% late derate (ps)"]
     lappend lines [format "%-46s %12.1f %22.1f" "Latest arrival at a scan flop's SE pin" [dict get $slow se_latest] [dict get $slow se_latest_derated]]
-    lappend lines [format "%-46s %12.1f %22s" "Earliest arrival at a scan flop's SE pin" [dict get $slow se_earliest] -]
+    lappend lines [format "%-46s %12.1f %22s" "First SE pin to settle (its latest arrival)" [dict get $slow se_earliest] -]
     lappend lines [format "%-46s %12.1f %22.1f" "Latest arrival at a clock gate's test enable" [dict get $slow gate_latest] [dict get $slow gate_latest_derated]]
     lappend lines [format "%-46s %12.1f %22s" "Worst transition at a scan flop's SE pin" [dict get $slow se_transition] -]
     lappend lines [format "Latest flop %s, %d buffers and %d other cells from the port" \

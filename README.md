@@ -9,50 +9,49 @@ positions and sends four pairs a cycle to the force pipelines. It is one flat
 ASAP7 macro with six SRAM macros, built for 941 ps (1.0625 GHz) at the slow
 corner, at LANES = 6.
 
-![Routed layout, run 011, power grid hidden](runs/011-final-layout.png)
+![Routed layout, runs 011 and 012, power grid hidden](runs/011-final-layout.png)
 
-**Status: signed off in run 011; this commit is the candidate for release
-1.0.** Run 011 added a 10 ps hold margin to the last ECO and rebuilt the ECO,
-final, GDS and view stages of run 010 in the working checkout, and the whole
-sign-off run ended SIGNOFF PASS with `signoff/pending` empty and the
-committed views equal to the rebuilt ones. The project's own checks passed
-on the same final database. Run 010, one `make signoff` from a clean
-checkout of commit 452b841, had ended SIGNOFF PASS before the margin was
-raised. Release 1.0 is made by a clean `make signoff SIGNOFF_ARGS=--release`
-at this commit, and is not made yet. The RTL is frozen at commit e214c14,
-and the outline is fixed at a die of 187.002 x 134.73 um and a core of
-184.842 x 132.03 um (1.4:1). The layout and timing figures below come from
-run 011, and the function figures from the sign-off command's bench on the
-same RTL.
+**Status: Release 1.0, commit d8bb6e1 (tag `v1.0`), signed off.** One
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of that commit,
+with an empty `build/`, built every stage to GDS and the views and ran the
+whole sign-off run with the release bars. It ended SIGNOFF PASS with 31
+checks passed, `signoff/pending` empty, the committed views equal to the
+rebuilt ones and every figure equal to `runs/signoff.csv`, and the project's
+own checks passed on the same final database (run 012). The RTL is frozen at
+commit e214c14, and the outline is fixed at a die of 187.002 x 134.73 um and
+a core of 184.842 x 132.03 um (1.4:1). The layout and timing figures below
+come from run 012, and the function figures from the sign-off command's
+bench on the same RTL. The commits after d8bb6e1 add only documents, run
+records and a label in a report script.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| main clock, `func` | 941 ps at SS, 5% OCV, 28 ps setup uncertainty | setup +14.7 ps, extracted (list buffer 0 to the replay queue) | run 011, `signoff` |
-| hold at SS and FF | not negative, 8 ps uncertainty | +23.7 ps at SS; +6.0 ps at FF into position bank 1 (estimate), +10.0 ps between flops | run 011, `signoff` |
-| scan shift, `shift` | 100 MHz | setup +244.7 ps, hold +6.0 ps at FF | run 011, `signoff` |
-| port budgets and port-register skew | 515 ps fill, 375 ps pairs, 2.5 ns control; registers within 5% of the period of their mean | every port budget as specified; port registers 16.6 ps from their mean at SS (bar 47.05 ps) | run 011, `signoff` |
-| size | about 50,000 placed cells, at most 100,000 | 59,890 synthesized, 60,612 placed (taps and fill left out) | run 011 |
-| outline | 1.4:1 at 56% starting utilization | 184.842 x 132.03 um core, 55.7% from the scan netlist, 56.6% after routing | run 011, `make check-final` |
-| Vt mix | SLVT at most 28% of cells | 13.2% | run 011, `make check-final` |
-| bit-slice registers | within 2 um of their sites | 4,982 registers, every lane, compactor and gather register, largest distance 0.000 um on the final database ([picture](runs/011-bitslice-columns.png)) | run 011, `make check-final` |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over, worst slew 286 ps against 320 | run 011, `signoff` |
-| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | run 011, `signoff` |
-| routing, antennas | clean | 0 router markers, 0 opens and shorts, no antenna violation (the kit has no antenna rules) | run 011, `signoff` |
-| DRC, LVS | no class of error beyond a stock block's | 258 rules of the kit's DRC deck pass; LVS traced clean (the kit has no LVS deck) | run 011, `signoff` |
-| static IR drop | 2% per rail, 5 mW per SRAM macro | 1.19% on VSS, 1.15% on VDD (estimate) | run 011, `signoff` |
-| power | | 55.7 mW, 48.0 mW of it in the SRAM macros, on the workload at TT (estimate) | run 011, `signoff` |
-| Liberty models | SS and FF | late and early models a corner, every port within 2 ps of flat timing (largest 1.07 ps); LEF and Liberty committed in `views/` and equal to the rebuilt ones | run 011, `make check-models`, `signoff` |
+| main clock, `func` | 941 ps at SS, 5% OCV, 28 ps setup uncertainty | setup +14.7 ps, extracted (list buffer 0 to the replay queue) | run 012, `signoff` |
+| hold at SS and FF | not negative, 8 ps uncertainty | +23.7 ps at SS; +6.0 ps at FF into position bank 1 (estimate), +10.0 ps between flops | run 012, `signoff` |
+| scan shift, `shift` | 100 MHz | setup +244.7 ps, hold +6.0 ps at FF | run 012, `signoff` |
+| port budgets and port-register skew | 515 ps fill, 375 ps pairs, 2.5 ns control; registers within 5% of the period of their mean | every port budget as specified; port registers 16.6 ps from their mean at SS (bar 47.05 ps) | run 012, `signoff` |
+| size | about 50,000 placed cells, at most 100,000 | 59,890 synthesized, 60,612 placed (taps and fill left out) | run 012 |
+| outline | 1.4:1 at 56% starting utilization | 184.842 x 132.03 um core, 55.7% from the scan netlist, 56.6% after routing | run 012, `make check-final` |
+| Vt mix | SLVT at most 28% of cells | 13.2% | run 012, `make check-final` |
+| bit-slice registers | within 2 um of their sites | 4,982 registers, every lane, compactor and gather register, largest distance 0.000 um on the final database ([picture](runs/011-bitslice-columns.png)) | run 012, `make check-final` |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | 0 pins over, worst slew 286 ps against 320 | run 012, `signoff` |
+| layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | run 012, `signoff` |
+| routing, antennas | clean | 0 router markers, 0 opens and shorts, no antenna violation (the kit has no antenna rules) | run 012, `signoff` |
+| DRC, LVS | no class of error beyond a stock block's | 258 rules of the kit's DRC deck pass; LVS traced clean (the kit has no LVS deck) | run 012, `signoff` |
+| static IR drop | 2% per rail, 5 mW per SRAM macro | 1.19% on VSS, 1.15% on VDD (estimate) | run 012, `signoff` |
+| power | | 55.7 mW, 48.0 mW of it in the SRAM macros, on the workload at TT (estimate) | run 012, `signoff` |
+| Liberty models | SS and FF | late and early models a corner, every port within 2 ps of flat timing (largest 1.07 ps); LEF and Liberty committed in `views/` and equal to the rebuilt ones | run 012, `make check-models`, `signoff` |
 | build throughput | at least 0.95 x LANES pairs a cycle | 5.9825 at LANES 6 (0.997 per lane) | bench `test=workload` |
 | replay throughput | at least 3.8 pairs a cycle | 3.8652 | bench `test=workload` |
 | replay latency | at most 6 cycles | 6 | bench `test=workload`, `test=review` |
 | coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | `signoff`, coverage |
 | mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff`, mutants |
-| equivalence, RTL match, crossings | proved | final netlist proved equal to the synthesized netlist and to the RTL; every crossing listed and of its scheme | run 011, `signoff` |
-| gate-level simulation | bench passes on both netlists | passes, every bench run on both netlists from three random starts and all ones | run 011, `signoff` |
-| faults | each own check and the review's design faults caught | 10 of 10 planted faults caught | run 011, `signoff` |
-| scan | 16 chains on clk, one on cfg_clk | 16 chains of 478 or 479 flops and one of 85, flushed on the final netlist by `make scan-shift-final` | run 011 |
+| equivalence, RTL match, crossings | proved | final netlist proved equal to the synthesized netlist and to the RTL; every crossing listed and of its scheme | run 012, `signoff` |
+| gate-level simulation | bench passes on both netlists | passes, every bench run on both netlists from three random starts and all ones | run 012, `signoff` |
+| faults | each own check and the review's design faults caught | 10 of 10 planted faults caught | run 012, `signoff` |
+| scan | 16 chains on clk, one on cfg_clk | 16 chains of 478 or 479 flops and one of 85, flushed on the final netlist by `make scan-shift-final` | run 012 |
 | four-state check | no control output unknown after reset | 1,638 samples, none unknown (`make xcheck`) | RTL |
 
 Figures that pass through an SRAM macro rest on the kit's typical-only view
@@ -83,12 +82,10 @@ every register of the three units, port-register clocks, the worst path of
 each class, and the Liberty models against flat timing. Each own check was
 seen to fail on a damaged input.
 
-The LEF and the four Liberty models of run 011 are committed in `views/`,
-and the sign-off command proves them equal to the ones it rebuilds.
+The LEF and the four Liberty models are committed in `views/`, and the
+release run rebuilt them byte for byte.
 
 Open:
-- Release 1.0 is not made yet: its clean `make signoff` with `--release`
-  runs at this commit.
 - The thinnest figures rest on the SRAMs' typical-only views: hold at FF
   from a fill register into position bank 1 (+6.0 ps) and the list buffer
   read into the replay queue (+14.7 ps of setup at SS).
@@ -112,6 +109,10 @@ Open:
   run 008 and the clock and `scan_en` figures from run 011. The scripts of
   the stages that place pins, straps and sites have not changed since run
   008, but those figures were not measured again.
+- Synthesis names the nets of RTL functions after the source file's path,
+  so the netlist, SPEF and database carry the checkout's path in some net
+  names (for example `compactor/encode$func$/work/rel10/rtl/...`). The
+  layout does not depend on it.
 - The ECO reroutes a net when the place or orientation of its pins changes,
   and not when a cell is resized in place, so a resized cell keeps its old
   wires. Routing and LVS passed on every ECO so far, but the rule is weak.
