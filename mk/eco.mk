@@ -149,15 +149,14 @@ eco-scan-shift-final: $(ECO_RESULTS)/6_final.odb
 eco-xcheck: eco-src
 	bash scripts/xcheck.sh $(abspath build/checks/$(ECO_VARIANT)/xcheck) $(ECO_SRC)
 
-# The [frozen] except entries for the old cells that the patch removed and
-# the start register whose scan input it rewired, from the two databases
+# The [frozen] except list of the ECO's configuration, written again from the
+# two databases
 .PHONY: eco-frozen-except
 
 eco-frozen-except: $(ECO_RESULTS)/6_final.odb
 	START_ODB=$(abspath $(RESULTS)/6_final.odb) ECO_ODB=$(abspath $<) \
-	EXCEPT_OUT=$(abspath $(ECO_RESULTS)/frozen_except.toml) \
+	EXCEPT_OUT=$(abspath signoff/cuprite_ple_$(ECO).except.toml) \
 	openroad -exit -no_init -no_splash -threads 1 eco/$(ECO)/frozen_except.tcl
-	@echo "eco-frozen-except: $(ECO_RESULTS)/frozen_except.toml, for signoff/cuprite_ple_$(ECO).except.toml"
 
 # picture of the changed area, new cells in colour and removed ones outlined
 .PHONY: eco-picture
@@ -168,3 +167,10 @@ eco-picture: $(ECO_RESULTS)/6_final.odb
 	openroad -exit -no_init -no_splash -threads 1 eco/$(ECO)/picture.tcl
 	convert $(ECO_REPORTS)/eco_area.svg $(ECO_REPORTS)/eco_area.png
 	@echo "eco-picture: $(ECO_REPORTS)/eco_area.png"
+
+# layout picture of the ECO's final database, power grid hidden
+.PHONY: eco-image
+
+eco-image: $(ECO_RESULTS)/6_final.odb
+	IMAGE_ODB=$(abspath $<) IMAGE_PNG=$(abspath $(ECO_REPORTS)/final_layout.png) \
+	$(call ECO_STAGE,flow/image.tcl,image)

@@ -31,27 +31,30 @@ if [ ${#failures[@]} -gt 0 ]; then
 fi
 step views make views LANES="$lanes" NUM_CORES=8
 
+# the sign-off command on one configuration
+verdict_of() {
+    local name=$1
+    shift
+    signoff run "signoff/$name.toml" --out "build/signoff/$name" "$@" > "$log/signoff_run_$name.log" 2>&1
+    local status=$?
+    echo "=== signoff run $name"
+    tail -1 "$log/signoff_run_$name.log"
+    tail -1 "$log/signoff_run_$name.log" | grep -q "^SIGNOFF PASS" || return 1
+    return $status
+}
+
+# Release 1.0's sign-off run reads only finished files, so it runs on 6 cores
+# beside the ECO's 8 threads. The make steps stay in one process, because two
+# makes would rewrite the same stage stamps at once.
+verdict_of cuprite_ple -j 6 "$@" &
+release_run=$!
+
 # release 1.1: the ECO replay_cycles on the final database of release 1.0
 step eco_gds make eco-gds LANES="$lanes" NUM_CORES=8
 step eco_views make eco-views LANES="$lanes" NUM_CORES=8
 
-# the sign-off command on each configuration
-verdict_of() {
-    local name=$1
-    shift
-    echo "=== signoff run $name"
-    signoff run "signoff/$name.toml" --out "build/signoff/$name" "$@" > "$log/signoff_run_$name.log" 2>&1
-    local status=$?
-    local verdict
-    verdict=$(tail -1 "$log/signoff_run_$name.log")
-    echo "$verdict"
-    case "$verdict" in
-        "SIGNOFF PASS"*) ;;
-        *) failures+=("signoff_run_$name (exit $status)") ;;
-    esac
-}
-verdict_of cuprite_ple "$@"
-verdict_of cuprite_ple_replay_cycles "$@"
+wait $release_run || failures+=("signoff_run_cuprite_ple")
+verdict_of cuprite_ple_replay_cycles "$@" || failures+=("signoff_run_cuprite_ple_replay_cycles")
 
 # the project's own checks on each final database
 step check_final make check-final LANES="$lanes" NUM_CORES=8
