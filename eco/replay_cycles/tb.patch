@@ -391,3 +391,22 @@
      $display("FIGURE cycles %0d", clk_edges);
      if (errors == 0) begin
        $display("BENCH PASS");
+--- a/tb/xcheck_tb.v
++++ b/tb/xcheck_tb.v
+@@ -10,7 +10,7 @@
+   localparam RUN_CLK_CYCLES = 400;
+   localparam ACK_TIMEOUT = 20;
+   localparam REPORT_LIMIT = 10;
+-  localparam [31:0] ID_VALUE = 32'h00004406;
++  localparam [31:0] ID_VALUE = 32'h00014406;
+ 
+   reg clk;
+   reg cfg_clk;
+@@ -175,6 +175,7 @@
+     repeat (20) @(posedge cfg_clk);
+     read_register(16'h0000, ID_VALUE, 1'b1);
+     read_register(16'h0008, 32'd0, 1'b0);
++    read_register(16'h0040, 32'd0, 1'b1);
+     @(negedge clk);
+     pair_ready = 1'b1;
+     read_register(16'h0000, ID_VALUE, 1'b1);
