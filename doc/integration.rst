@@ -634,9 +634,10 @@ Release 1.0 is commit d8bb6e1. Release 1.1 adds the ``REPLAY_CYCLES``
 register at 0x0040 and a revision field in ``ID`` bits [19:16], which reads 1
 from that release and 0 in release 1.0, so that software can tell whether the
 register exists (*Cuprite-PLE interface*, sections Registers and Replay
-cycles). It is made as an ECO on the final database of release 1.0 and is
-not released yet: its layout does not complete (run 013). For the integrator
-it is to change only the following.
+cycles). It is made as an ECO on the final database of release 1.0. Its
+layout, GDS and views are built and pass the sign-off command (run 014), and
+it is released once a release run from a clean checkout passes. For the
+integrator it changes only the following.
 
 .. list-table::
    :header-rows: 1
@@ -652,14 +653,24 @@ it is to change only the following.
      - Unchanged, as are the clock ports, the port budgets and every other
        register.
    * - Liberty, SS and FF
-     - New models in ``views/release-1.1/``, under the same cell name.
+     - New models in ``views/release-1.1/``, under the same cell name. The
+       arcs from ``clk`` to ``pairK_valid`` and ``fill_ready`` are up to 38 ps
+       longer at SS and 21 ps at FF. Both outputs are forced low by the clk
+       reset, and the patch inverts the reset synchronizer's output with an
+       inverter of its own beside the start one, so the flop drives one more
+       load and the whole clk reset tree is later. At SS the slack of
+       ``pair1_valid`` against its budget falls from 137.5 to 103.9 ps and
+       that of ``fill_ready`` from 94.3 to 63.8 ps. The arc of
+       ``scan_out[14]`` grows by 26 ps at SS, because the request synchronizer
+       that ends chain 14 drives one more inverter of the patch in the same
+       way. Every other arc changes by at most 7.5 ps (the clock insertion).
    * - Netlist, SPEF, SDC, GDS
      - Built by ``make eco-views`` and ``make eco-gds`` into
        ``build/flow/results/asap7/cuprite_ple/lanes6_replay_cycles/``.
    * - Scan
-     - The 21 new flops lengthen clk chain 14, so a tester program of release
-       1.0 must take the new chain lengths from the release's
-       ``scan_chains.txt``.
+     - The 21 new flops lengthen clk chain 14 from 478 to 499 flops, so a
+       tester program of release 1.0 must take the new chain lengths from the
+       release's ``scan_chains.txt``.
 
 The layout of release 1.0 holds no spare cells. The ECO places its cells in
 sites that fill cells had taken, next to their loads, and routes them on the

@@ -179,8 +179,21 @@ sign-off command's check of the routed database.
      - 8,225
      - 60,968
 
+   * - 014 ECO
+     - e214c14 and ``eco/replay_cycles/rtl.patch``
+     - 6
+     - Release 1.1 from the committed ECO scripts over the release 1.0 build, working checkout: GDS and views, then ``make signoff --record`` with SIGNOFF PASS for both configurations; the ECO's four-state check failed on release 1.0's expected ID, and after its fix a second ``make signoff`` ended signed off (not a release run)
+     - +10.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 8,225
+     - 60,968
+
 Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``,
 ``003-trial-lanes10.rst``, ``004-trial-cts-grt.rst``, ``005-route.rst``,
 ``006-eco.rst``, ``007-eco-slew.rst``, ``008-clean-skid-columns.rst``,
 ``010-clean-two-pass-eco.rst`` (run 009 is described there),
-``011-hold-margin.rst``, ``012-release-1.0.rst``, ``013-eco-replay-cycles.rst``.
+``011-hold-margin.rst``, ``012-release-1.0.rst``, ``013-eco-replay-cycles.rst``,
+``014-eco-sign-off.rst``.

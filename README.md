@@ -12,26 +12,26 @@ corner, at LANES = 6.
 ![Routed layout, runs 011 and 012, power grid hidden](runs/011-final-layout.png)
 
 **Status: Release 1.0, commit d8bb6e1, signed off. Release 1.1, the ECO
-`replay_cycles` that adds the `REPLAY_CYCLES` register, is open.** Its
-specification, RTL, bench and model patches are done and pass the sign-off
-command's design, bench, coverage and mutants checks. Its layout reached a
-final database in run 013 (setup +10.3 ps at SS and hold +5.8 ps at FF in the
-flow's own extracted timing, 60,968 placed cells, SLVT 13.2%), on which
-the sign-off command passed frozen (8 of 8), equivalence with the patched netlist (6 of 6), structure (7 of 7) and the ECO's four goals: 625 cells added, 269 removed, 3 resized in place, 0 moved and 1,478 nets routed again. The GDS, the views, the whole sign-off run and the release run
-are still to come, as listed under Open.
+`replay_cycles` that adds the `REPLAY_CYCLES` register, is built and passes
+the sign-off command, but its release run is still to come.** In run 014 the
+committed ECO scripts built its layout, GDS and views on the final database of
+release 1.0, and `make signoff` over that build at commit 2553a9e gave SIGNOFF
+PASS for both configurations (30 and 31 checks), passed every own check on
+both final databases and ended "signed off". That build was not empty, so release 1.1 is not signed off until
+`make signoff SIGNOFF_ARGS=--release` passes from a clean checkout.
 
 | release | commit | what it is | state | figures |
 |---|---|---|---|---|
 | 1.0 | d8bb6e1 | the design at LANES 6, RTL frozen at e214c14 | signed off: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty `build/` ended SIGNOFF PASS (31 checks) and the own checks passed (run 012) | the table below |
-| 1.1 | not released | release 1.0 and the ECO `replay_cycles`: `REPLAY_CYCLES` at 0x0040 and the revision 1 in `ID` bits [19:16], made on the final database of release 1.0 | open: function checks pass on the patched sources; the ECO's final database is built (run 013), its GDS, views and whole sign-off run are not | run 013, [record](runs/013-eco-replay-cycles.rst) |
+| 1.1 | not released | release 1.0 and the ECO `replay_cycles`: `REPLAY_CYCLES` at 0x0040 and the revision 1 in `ID` bits [19:16], made on the final database of release 1.0 | open: SIGNOFF PASS (31 checks) and the own checks over the build of the working checkout at commit 2553a9e (run 014); no release run yet | below, and run 014's [record](runs/014-eco-sign-off.rst) |
 
 The repository carries the branch `main` only, and releases are named by
 commit. The outline of both releases is a die of 187.002 x 134.73 um and a
 core of 184.842 x 132.03 um (1.4:1), and release 1.1 keeps release 1.0's
 LEF, pins, clock ports and port budgets. The layout and timing figures
 below come from run 012 (release 1.0) and the function figures from the
-sign-off command's bench on the same RTL. Release 1.1 has no layout figures
-yet beyond those of run 013's record.
+sign-off command's bench on the same RTL. Release 1.1's figures come from
+run 014 at commit 2553a9e.
 
 ## Targets and results
 
@@ -66,6 +66,30 @@ yet beyond those of run 013's record.
 Figures that pass through an SRAM macro rest on the kit's typical-only view
 with a 10% derate, so they are estimates, and so are power and IR drop,
 which take 5 mW for each SRAM macro.
+
+### Release 1.1
+
+Run 014 measured release 1.1 with the same checks. Where the table above
+holds for it unchanged (outline, layers, pins, port budgets, throughput and
+latency), it is not repeated.
+
+| target | release 1.0 (run 012) | release 1.1 (run 014) |
+|---|---|---|
+| setup at SS, `func` | +14.7 ps | +10.3 ps |
+| hold at FF, `func` | +6.0 ps | +5.8 ps |
+| `shift` setup, hold | +244.7 ps, +6.0 ps | +153.3 ps, +5.8 ps |
+| port-register skew at SS | 16.6 ps | 16.1 ps |
+| placed cells, cell area | 60,612, 8,190 um2 | 60,968, 8,225 um2 |
+| SLVT share | 13.2% | 13.2% |
+| bit-slice registers | 4,982 within 0.000 um | 4,982 within 0.000 um |
+| routing, DRC, LVS | clean | clean |
+| static IR drop, power (estimates) | 1.19%, 55.7 mW | 1.19%, 55.7 mW |
+| coverage | 99.6% lines, 99.1% branches | 99.6% lines, 99.1% branches |
+| mutants | 96.7%, 100% in control | 93.3%, 100% in control |
+| frozen against release 1.0 | | ports, pins, outline, placement, clock tree and logic unchanged outside the patch; 625 cells added, 269 removed, 3 resized in place, 0 moved, 1,478 nets routed again |
+| gate-level simulation | every run on both netlists | every run on both netlists, with the `saturation` run of over 2.1 million cycles |
+| port budgets | every budget met | every budget met; `pairK_valid` and `fill_ready` 34 and 31 ps later at SS, through the clk reset tree (least slack 63.8 ps, `fill_ready`) |
+| Liberty models | within 2 ps of flat timing (largest 1.07 ps) | within 2 ps of flat timing (largest 1.07 ps) |
 
 ## What is closed and what is open
 
@@ -106,19 +130,35 @@ and the bench caught each; one of them (the lost saturation) is the
 configuration's `[[fault]]`. CI runs the patched model checks and `signoff
 --only lock,design,bench` of release 1.1.
 
+The layout of release 1.1 is built by the committed ECO scripts (run 014):
+the patch on the final database of release 1.0, the two repair passes, the
+final database, GDS and views. Its LEF equals release 1.0's, and its four
+Liberty models are committed in `views/release-1.1/`. Over that build the
+sign-off command passed every check of the ECO's configuration, among them
+frozen against release 1.0, equivalence with the patched netlist, gate-level
+simulation with the `saturation` run, DRC, LVS and rebuilt views, and the
+project's own checks passed on the ECO's final database.
+
 Open:
-- Release 1.1's layout (run 013). The patch stage's detailed routing
-  stopped on `[ERROR DRT-1231] Pin regs/list_data\[114\]$_SDFFE_PP0P_/SE does
-  not have access point` in every trial that moved the new cells' inputs to
-  nearer buffered copies of their signals, and routed in every trial without
-  that step and with a free site beside each new cell; the cause is not
-  found. The final database of run 013 came from a working copy of
-  `patch.tcl` whose legalization has since moved into `routing.tcl`, and the
-  committed form has not run. Its GDS, views and Liberty models are not
-  built (`views/release-1.1/` is empty), its own checks have not run, and
-  `make signoff` has not been run with the ECO.
+- The cause of `[ERROR DRT-1231] Pin regs/list_data\[114\]$_SDFFE_PP0P_/SE
+  does not have access point`, which stopped the patch stage's detailed
+  routing in every trial of run 013 that moved the new cells' inputs to
+  nearer buffered copies of their signals. The committed `patch.tcl` has no
+  such step and routes with 0 violations (run 014), but the cause is not
+  found.
+- Release 1.1's patch inverts the outputs of the clk reset synchronizer and
+  of the request synchronizer with inverters of its own, beside the start
+  inverters. The clk reset tree therefore starts about 28 ps later at SS,
+  and the arcs to `pairK_valid`, `fill_ready` and `scan_out[14]` grow by up
+  to 38 ps in the new Liberty models, within every budget (run 014).
 - The release 1.1 run: `make signoff SIGNOFF_ARGS=--release` from a clean
-  checkout, with both configurations at SIGNOFF PASS, has not been made.
+  checkout with an empty `build/`, with both configurations at SIGNOFF PASS,
+  has not been made. Run 014 passed over a build that was not empty.
+- In the ECO's configuration the lost reset of the broadcast's home load
+  (mutant 2) counts as a survivor, where release 1.0's run set it aside by
+  rule; the run does not say why its analysis ended otherwise. The two runs
+  drew the same 50 mutants, from the same RTL lines of the unchanged units,
+  and the reason in the next item holds for both.
 - The thinnest figures rest on the SRAMs' typical-only views: hold at FF
   from a fill register into position bank 1 (+6.0 ps) and the list buffer
   read into the replay queue (+14.7 ps of setup at SS).
@@ -175,11 +215,11 @@ the flow's platform folder; no kit file is copied here.
 | `make report-classes` | the worst setup path at SS and hold path at FF of each class, in both modes |
 | `make check-final` | the project's checks on the final database: SLVT share, outline, bit-slice sites, utilization and port-register clocks |
 | `make scan-shift-final` | the scan shift simulation on the final netlist |
-| `make signoff` | both releases from a clean checkout: every stage of release 1.0 to GDS and the views, then the ECO of release 1.1 on its final database, the whole sign-off run of each configuration and the project's own checks on each final database (outside CI). Release 1.0 alone took between 2.5 and 4 hours on 8 threads, depending on the machine's load; the ECO stages took about 80 minutes in run 013 | 
+| `make signoff` | both releases from a clean checkout: every stage of release 1.0 to GDS and the views, then the ECO of release 1.1 on its final database while release 1.0's sign-off run goes on beside it, then the ECO's sign-off run and the project's own checks on each final database (outside CI). Release 1.0 alone, with its sign-off run and own checks, took between 2.5 and 4 hours on 8 threads, depending on the machine's load. In run 014 the ECO's stages took 79 minutes, release 1.0's sign-off run 30 minutes on 6 cores, the ECO's 13 minutes, and the own checks about 9 minutes for each release |
 | `make eco-src` | applies the patches in `eco/replay_cycles/` to a copy of `rtl/`, `tb/` and `model/` in `build/eco/replay_cycles/` |
 | `make eco-synth`, `eco-patch`, `eco`, `eco-final`, `eco-gds`, `eco-views` | the ECO of release 1.1: synthesis of the patched RTL, the functional patch on the final database of release 1.0, the two repair passes, the final database, GDS and views, into `build/flow/results/asap7/cuprite_ple/lanes6_replay_cycles` |
 | `make eco-check-final`, `eco-report-classes`, `eco-check-models`, `eco-scan-shift-final`, `eco-xcheck` | the project's own checks on the ECO's final database and patched RTL |
-| `make eco-frozen-except`, `eco-picture`, `eco-update-views` | the `[frozen]` except list of the removed and rewired cells, a picture of the changed area, and the copy of the ECO's Liberty models into `views/release-1.1/` |
+| `make eco-frozen-except`, `eco-picture`, `eco-image`, `eco-update-views` | the `[frozen]` except list of the removed and rewired cells written into `signoff/cuprite_ple_replay_cycles.except.toml`, a picture of the changed area, a picture of the whole final database, and the copy of the ECO's Liberty models into `views/release-1.1/` |
 | `make trial-bench LANES=10 CASE=r2_pointer_l10` | the testbench on one case at another lane count |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` (`--check` compares) |
 | `signoff run signoff/cuprite_ple.toml` | the whole sign-off run of release 1.0 (`signoff/cuprite_ple_replay_cycles.toml` for release 1.1) |
@@ -200,6 +240,6 @@ missing and calls `make ci`.
 | `scripts/` | CI, `make signoff`, the floorplan and final checks, the scan and four-state simulations |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `doc/` | plan, interface specification, design review, integration notes |
-| `views/` | LEF and Liberty models of release 1.0's signed-off database, generated by `make views`; `views/release-1.1/` is for release 1.1's models |
+| `views/` | LEF and Liberty models of release 1.0's signed-off database, generated by `make views`; `views/release-1.1/` holds release 1.1's Liberty models from `make eco-update-views` |
 | `eco/replay_cycles/` | the ECO of release 1.1: RTL, bench and model patches, the registers it changes, and its scripts |
 | `runs/` | run table and records |
