@@ -157,6 +157,16 @@ again over the same build. It took 60 minutes and ended::
 
 ``runs/signoff.csv`` came out unchanged.
 
+At commit a17dbf5, ``signoff run signoff/cuprite_ple_replay_cycles.toml
+--release -j 6`` over the same build applied the release bars and compared
+the figures with ``runs/signoff.csv``::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS cuprite_ple_replay_cycles: 32 passed; not applicable: antenna, levels
+
+It took 26 minutes. It is still no release run, because the build was not
+empty.
+
 Port timing
 -----------
 

@@ -17,7 +17,9 @@ the sign-off command, but its release run is still to come.** In run 014 the
 committed ECO scripts built its layout, GDS and views on the final database of
 release 1.0, and `make signoff` over that build at commit 2553a9e gave SIGNOFF
 PASS for both configurations (30 and 31 checks), passed every own check on
-both final databases and ended "signed off". That build was not empty, so release 1.1 is not signed off until
+both final databases and ended "signed off". With `--release` the ECO's
+configuration also passed over that build (32 checks, its figures within 2%
+of `runs/signoff.csv`). That build was not empty, so release 1.1 is not signed off until
 `make signoff SIGNOFF_ARGS=--release` passes from a clean checkout.
 
 | release | commit | what it is | state | figures |
