@@ -132,7 +132,7 @@ ECO_BUILT = $(addprefix -o $(ECO_RESULTS)/,6_final.odb $(addprefix views/cuprite
 ECO_CHECK = $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \
 	CHECK_FLOORPLAN_ODB=$(abspath $(RESULTS)/2_2_scan.odb) $(ECO_BUILT)
 
-.PHONY: eco-check-final eco-report-classes eco-check-models eco-scan-shift-final eco-xcheck
+.PHONY: eco-check-final eco-report-classes eco-check-models eco-scan-shift-final eco-xcheck eco-integration-figures
 
 eco-check-final: $(ECO_RESULTS)/6_final.odb
 	$(ECO_CHECK) check-final
@@ -145,6 +145,9 @@ eco-check-models: $(ECO_VIEW_FILES)
 
 eco-scan-shift-final: $(ECO_RESULTS)/6_final.odb
 	$(ECO_CHECK) scan-shift-final
+
+eco-integration-figures: $(ECO_VIEW_FILES) $(ECO_RESULTS)/6_final.gds
+	$(ECO_CHECK) $(addprefix -o $(ECO_VIEWS_DIR)/cuprite_ple,_slow.spef _fast.spef) -o $(ECO_RESULTS)/6_final.gds integration-figures
 
 eco-xcheck: eco-src
 	bash scripts/xcheck.sh $(abspath build/checks/$(ECO_VARIANT)/xcheck) $(ECO_SRC)

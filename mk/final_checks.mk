@@ -40,24 +40,41 @@ bitslice-picture: $(CHECK_ODB)
 	convert $(REPORTS)/bitslice_columns.svg $(REPORTS)/bitslice_columns.png
 	@echo "bitslice-picture: $(REPORTS)/bitslice_columns.png"
 
-# Figures of the integration notes (clock insertion at both corners, scan_en
-# settling at SS and the scan chains), renewed on each release's database.
-# Each corner gets a session of its own with only its libraries loaded.
+# Figures of the integration notes, renewed on each release's database: pins,
+# pair lanes, power grid and macros from the layout and its GDS, clock
+# insertion at both corners, scan_en settling at SS and the scan chains. The
+# layout takes one session and each corner one of its own with only its
+# libraries loaded.
 FIGURES_DIR = $(CHECK_DIR)/integration
-FIGURES_ENV = FIGURES_ODB=$(abspath $(VIEWS_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	FIGURES_CHAINS=$(abspath $(RESULTS)/scan_chains.txt) FIGURES_DIR=$(abspath $(FIGURES_DIR))
+FIGURES_ODB ?= $(VIEWS_ODB)
+FIGURES_GDS ?= $(RESULTS)/6_final.gds
+FIGURES_SITES ?= $(RESULTS)/bitslice_sites.txt
+FIGURES_THREADS ?= $(NUM_CORES)
+FIGURES_ENV = FIGURES_ODB=$(abspath $(FIGURES_ODB)) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	FIGURES_CHAINS=$(abspath $(RESULTS)/scan_chains.txt) FIGURES_SITES=$(abspath $(FIGURES_SITES)) \
+	FIGURES_DIR=$(abspath $(FIGURES_DIR))
 
 .PHONY: integration-figures
 
-integration-figures: $(addprefix $(VIEWS_DIR)/cuprite_ple,_slow.spef _fast.spef)
+integration-figures: $(addprefix $(VIEWS_DIR)/cuprite_ple,_slow.spef _fast.spef) $(FIGURES_GDS)
 	rm -rf $(FIGURES_DIR)
 	mkdir -p $(FIGURES_DIR)
+	@log=$(abspath $(FIGURES_DIR))/layout.log; \
+	echo "integration-figures: layout, log in $$log"; \
+	$(FIGURES_ENV) FIGURES_STEP=layout \
+		openroad -exit -no_init -no_splash -threads $(FIGURES_THREADS) scripts/integration_figures.tcl > $$log 2>&1 \
+	|| { grep -h "integration-figures:\|Error" $$log; echo "integration-figures: FAIL, the layout session stopped"; exit 1; }
+	@log=$(abspath $(FIGURES_DIR))/gds.log; \
+	echo "integration-figures: GDS, log in $$log"; \
+	klayout -b -r scripts/integration_gds.py -rd gds=$(abspath $(FIGURES_GDS)) \
+		-rd masters=$(abspath $(FIGURES_DIR))/macro_masters.txt -rd out=$(abspath $(FIGURES_DIR))/figures_gds.txt > $$log 2>&1 \
+	|| { grep -h "integration-figures:\|ERROR" $$log; echo "integration-figures: FAIL, the GDS session stopped"; exit 1; }
 	@for corner in slow fast; do \
 		log=$(abspath $(FIGURES_DIR))/$$corner.log; \
 		echo "integration-figures: $$corner corner, log in $$log"; \
 		$(FIGURES_ENV) FIGURES_STEP=measure \
 			$(ORFS) run RUN_SCRIPT=$(abspath scripts/integration_figures.tcl) \
-			RUN_LOG_NAME_STEM=integration_figures_$$corner CORNERS=$$corner > $$log 2>&1 \
+			RUN_LOG_NAME_STEM=integration_figures_$$corner CORNERS=$$corner NUM_CORES=$(FIGURES_THREADS) > $$log 2>&1 \
 		|| { grep -h "integration-figures:\|Error" $$log; echo "integration-figures: FAIL, the session at the $$corner corner stopped"; exit 1; }; \
 	done
 	@$(FIGURES_ENV) FIGURES_STEP=report tclsh scripts/integration_figures.tcl
