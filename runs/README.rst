@@ -191,9 +191,21 @@ sign-off command's check of the routed database.
      - 8,225
      - 60,968
 
+   * - 015 release
+     - e214c14 and ``eco/replay_cycles/rtl.patch``
+     - 6
+     - Release 1.1: both releases from a clean checkout of f8ec717, release 1.0 to GDS and the ECO on its final database, both sign-off runs with --release (SIGNOFF PASS, 31 and 32 checks) and every own check; figures equal to runs 012 and 014
+     - +10.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 8,225
+     - 60,968
+
 Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``,
 ``003-trial-lanes10.rst``, ``004-trial-cts-grt.rst``, ``005-route.rst``,
 ``006-eco.rst``, ``007-eco-slew.rst``, ``008-clean-skid-columns.rst``,
 ``010-clean-two-pass-eco.rst`` (run 009 is described there),
 ``011-hold-margin.rst``, ``012-release-1.0.rst``, ``013-eco-replay-cycles.rst``,
-``014-eco-sign-off.rst``.
+``014-eco-sign-off.rst``, ``015-release-1.1.rst``.
