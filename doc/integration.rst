@@ -10,10 +10,12 @@ and the scan ports come in on the west edge. The block is built for 941 ps on
 ``clk`` at SS. What is seen at the ports is given in *Cuprite-PLE interface*,
 and the floorplan and clocking in *Cuprite-PLE plan*.
 
-Figures marked run 008 were measured on the databases of that build with
-short OpenROAD queries, and those marked run 011 by ``make
-integration-figures`` on the final database of run 011. Every other number comes from the flow scripts and
-constraints.
+Figures marked run 015 were measured by ``make integration-figures`` on the
+final database of release 1.0 and its GDS in run 015, the release run of
+release 1.1. The same figures of release 1.1 come from ``make
+eco-integration-figures`` on the ECO's final database of that run, and
+section Releases gives those that differ. Every other number comes from the
+flow scripts and constraints.
 
 
 Outline
@@ -51,8 +53,8 @@ The block has 740 signal pins. Every one is on M4, on the east or the west
 edge, as a rectangle of 0.084 by 0.024 um that touches the die edge. Inside a
 group the pins are 0.096 um apart, which is two M4 tracks. Nothing leaves on
 the north or south edge. The span below runs from the centre of the
-southmost pin of a group to the centre of its northmost pin (run 008, from
-``2_4_pins.odb``).
+southmost pin of a group to the centre of its northmost pin (run 015, from
+the pin shapes of the final database).
 
 .. list-table::
    :header-rows: 1
@@ -131,10 +133,11 @@ Pair lanes and the force pipelines
 The cluster abuts the east edge. Each pair lane has its own band of 122 rows
 in the east strip, lane 0 northmost, which holds the lane's output register
 and its four skid entries. The output register stands near x = 182.5, one
-bit a row with bit 0 lowest. The lane's 122 pins lie inside its band, with
+bit a row with bit 0 lowest, and takes 120 rows of its band. The lane's 122 pins lie inside its band, with
 ``pairK_data[0]`` southmost and then ``pairK_valid`` and ``pairK_ready`` at
 the north end. The cluster's pins must meet these exactly, on M4 at the same
-y. The rows of the output register below are its bit-slice sites in run 008.
+y. The rows of the output register below are the rows of its flops in the
+final database of run 015, each at its bit-slice site.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +225,7 @@ apart in x. The block uses M8 and M9 for its own grid, so the chip has no
 other wiring on them over the block.
 
 The grid under the pins has the layers below, as the power-grid script
-builds them and as found in ``2_6_pdn.odb`` of run 008.
+builds them and as found in the final database of run 015.
 
 .. list-table::
    :header-rows: 1
@@ -321,8 +324,8 @@ balanced against the block's registers and not against its clock port.
      - ``clk`` for chains 0 to 15, ``cfg_clk`` for chain 16, ``shift`` only
 
 The insertion delay below runs from the clock port to the clock pins of the
-flops and the SRAM macros (run 011, final database with its extracted
-parasitics). Each corner was timed in a session of its own with only that
+flops and the SRAM macros (run 015, final database of release 1.0 with
+its extracted parasitics). Each corner was timed in a session of its own with only that
 corner's libraries loaded, with the timing models' edge rate at the port (40
 ps at SS, 20 ps at FF), no driving cell and no derate, since the top applies
 its own. The mean is taken over every sink, each midway between its early and
@@ -413,7 +416,7 @@ every clock gate, so the gated registers shift too.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The clk flops are dealt
 to chains 0 to 15 in bands from south to north, and chain 16 holds the
-cfg_clk flops. The lengths below are those of the stitch stage of run 011
+cfg_clk flops. The lengths below are those of release 1.0 in run 015
 (``scan_chains.txt``), 7,740 flops in all.
 
 .. list-table::
@@ -443,8 +446,8 @@ A full load or unload takes 479 shift cycles, 4.79 us at 100 MHz.
 register on the way. The tester or the chip's test controller has to change
 it long enough before the next capture or shift edge for it to settle at
 every scan flop. The figures below are at SS with the port's input delay at 0
-and a 40 ps edge at the port (run 011, final database, extracted
-parasitics).
+and a 40 ps edge at the port (run 015, final database of release 1.0,
+extracted parasitics).
 
 .. list-table::
    :header-rows: 1
@@ -468,9 +471,12 @@ parasitics).
 
 The latest flop is ``filter[5].lane_unit/home_atom[58]``, four buffers from
 the port. The port itself drives one buffer input, about 1.1 fF with its wire,
-so the chip's driver adds little (3.7 ps for the BUFx2 of the block's
-constraints, run 008). A change at the port therefore settles at every scan flop
-within about 400 ps at SS, and the flops' own setup time comes on top.
+so the chip's driver adds little. The BUFx2 of the block's constraints
+delays the port net by 4.2 ps on a rising edge and 3.7 ps on a falling one,
+and its edge is sharper than 40 ps, so the latest SE pin settles 3.3 ps
+earlier with it (run 015). A change at the port therefore settles at every
+scan flop within about 400 ps at SS in release 1.0, and the flops' own setup
+time comes on top.
 
 
 Views
@@ -634,10 +640,9 @@ Release 1.0 is commit d8bb6e1. Release 1.1 adds the ``REPLAY_CYCLES``
 register at 0x0040 and a revision field in ``ID`` bits [19:16], which reads 1
 from that release and 0 in release 1.0, so that software can tell whether the
 register exists (*Cuprite-PLE interface*, sections Registers and Replay
-cycles). It is made as an ECO on the final database of release 1.0. Its
-layout, GDS and views are built and pass the sign-off command (run 014), and
-it is released once a release run from a clean checkout passes. For the
-integrator it changes only the following.
+cycles). It is made as an ECO on the final database of release 1.0.
+Release 1.1 is commit f8ec717, signed off by a release run from a clean
+checkout (run 015). For the integrator it changes only the following.
 
 .. list-table::
    :header-rows: 1
@@ -667,10 +672,26 @@ integrator it changes only the following.
    * - Netlist, SPEF, SDC, GDS
      - Built by ``make eco-views`` and ``make eco-gds`` into
        ``build/flow/results/asap7/cuprite_ple/lanes6_replay_cycles/``.
+   * - Clock insertion
+     - The 21 new flops take their clock from the leaf nets of the nearest
+       register flops, 7,684 sinks of ``clk`` in all. At SS the earliest,
+       mean and latest insertion of ``clk`` are 237.0, 281.0 and 316.3 ps
+       (231.5, 280.1 and 309.0 in release 1.0), and at FF 154.0, 180.8 and
+       207.1 ps (150.1, 180.2 and 202.2). ``cfg_clk`` is unchanged within
+       0.1 ps (run 015).
    * - Scan
      - The 21 new flops lengthen clk chain 14 from 478 to 499 flops, so a
        tester program of release 1.0 must take the new chain lengths from the
        release's ``scan_chains.txt``.
+   * - ``scan_en``
+     - The new flops get a scan enable buffer of their own on the net from
+       the port's buffer at the south end of the west edge to the first
+       buffer of the trunk. The patch adds about 60 um of wire to that net,
+       so every scan flop sees ``scan_en`` later. At SS the latest SE pin
+       settles at 406.8 ps (427.1 ps with the 5% late derate) and the latest
+       clock gate test enable at 409.3 ps, 32.2 ps later than in release 1.0
+       (run 015). A tester or test controller that changes ``scan_en`` about
+       400 ps ahead of the next edge must allow 430 ps for release 1.1.
 
 The layout of release 1.0 holds no spare cells. The ECO places its cells in
 sites that fill cells had taken, next to their loads, and routes them on the
@@ -698,5 +719,6 @@ Several figures rest on models that are not sign-off quality.
 * The kit has no layout for the SRAM macros. The GDS holds each macro as a
   reference to an empty cell of the macro's name, and the integrator must
   merge the macros' own layout over those cells before the chip's DRC and
-  LVS. In the GDS of run 008, ``fakeram_256x64`` is placed four times and
-  ``fakeram_256x128`` twice, and neither cell holds a shape.
+  LVS. In the GDS of run 015, ``fakeram_256x64`` is placed four times and
+  ``fakeram_256x128`` twice, each at the location and orientation of the
+  database, and neither cell holds a shape.

@@ -11,29 +11,26 @@ corner, at LANES = 6.
 
 ![Routed layout, runs 011 and 012, power grid hidden](runs/011-final-layout.png)
 
-**Status: Release 1.0, commit d8bb6e1, signed off. Release 1.1, the ECO
-`replay_cycles` that adds the `REPLAY_CYCLES` register, is built and passes
-the sign-off command, but its release run is still to come.** In run 014 the
-committed ECO scripts built its layout, GDS and views on the final database of
-release 1.0, and `make signoff` over that build at commit 2553a9e gave SIGNOFF
-PASS for both configurations (30 and 31 checks), passed every own check on
-both final databases and ended "signed off". With `--release` the ECO's
-configuration also passed over that build (32 checks, its figures within 2%
-of `runs/signoff.csv`). That build was not empty, so release 1.1 is not signed off until
-`make signoff SIGNOFF_ARGS=--release` passes from a clean checkout.
+**Status: Release 1.0, commit d8bb6e1, signed off. Release 1.1, commit
+f8ec717, signed off: release 1.0 and the ECO `replay_cycles` that adds the
+`REPLAY_CYCLES` register.** One `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of f8ec717 with an empty `build/` rebuilt release 1.0 from its
+RTL, made the ECO on its final database, gave SIGNOFF PASS for both
+configurations with the release bars, passed every own check on both final
+databases and ended "signed off" (run 015).
 
 | release | commit | what it is | state | figures |
 |---|---|---|---|---|
 | 1.0 | d8bb6e1 | the design at LANES 6, RTL frozen at e214c14 | signed off: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty `build/` ended SIGNOFF PASS (31 checks) and the own checks passed (run 012) | the table below |
-| 1.1 | not released | release 1.0 and the ECO `replay_cycles`: `REPLAY_CYCLES` at 0x0040 and the revision 1 in `ID` bits [19:16], made on the final database of release 1.0 | open: SIGNOFF PASS (31 checks) and the own checks over the build of the working checkout at commit 2553a9e (run 014); no release run yet | below, and run 014's [record](runs/014-eco-sign-off.rst) |
+| 1.1 | f8ec717 | release 1.0 and the ECO `replay_cycles`: `REPLAY_CYCLES` at 0x0040 and the revision 1 in `ID` bits [19:16], made on the final database of release 1.0 | signed off: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty `build/` ended SIGNOFF PASS for release 1.0 (31 checks) and for the ECO (32 checks) and the own checks passed (run 015) | below, and run 015's [record](runs/015-release-1.1.rst) |
 
 The repository carries the branch `main` only, and releases are named by
 commit. The outline of both releases is a die of 187.002 x 134.73 um and a
 core of 184.842 x 132.03 um (1.4:1), and release 1.1 keeps release 1.0's
 LEF, pins, clock ports and port budgets. The layout and timing figures
-below come from run 012 (release 1.0) and the function figures from the
-sign-off command's bench on the same RTL. Release 1.1's figures come from
-run 014 at commit 2553a9e.
+below come from run 012 (release 1.0), which run 015 repeated with equal
+figures, and the function figures from the sign-off command's bench on the
+same RTL. Release 1.1's figures come from run 015 at commit f8ec717.
 
 ## Targets and results
 
@@ -58,7 +55,7 @@ run 014 at commit 2553a9e.
 | replay throughput | at least 3.8 pairs a cycle | 3.8652 | bench `test=workload` |
 | replay latency | at most 6 cycles | 6 | bench `test=workload`, `test=review` |
 | coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | `signoff`, coverage |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% | `signoff`, mutants |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% (run 012); 93.3%, 100% in run 015, where mutant 2 stayed a survivor (see the open items) | `signoff`, mutants |
 | equivalence, RTL match, crossings | proved | final netlist proved equal to the synthesized netlist and to the RTL; every crossing listed and of its scheme | run 012, `signoff` |
 | gate-level simulation | bench passes on both netlists | passes, every bench run on both netlists from three random starts and all ones | run 012, `signoff` |
 | faults | each own check and the review's design faults caught | 10 of 10 planted faults caught | run 012, `signoff` |
@@ -71,11 +68,11 @@ which take 5 mW for each SRAM macro.
 
 ### Release 1.1
 
-Run 014 measured release 1.1 with the same checks. Where the table above
+Run 015 measured release 1.1 with the same checks. Where the table above
 holds for it unchanged (outline, layers, pins, port budgets, throughput and
 latency), it is not repeated.
 
-| target | release 1.0 (run 012) | release 1.1 (run 014) |
+| target | release 1.0 (run 012) | release 1.1 (run 015) |
 |---|---|---|
 | setup at SS, `func` | +14.7 ps | +10.3 ps |
 | hold at FF, `func` | +6.0 ps | +5.8 ps |
@@ -132,7 +129,7 @@ and the bench caught each; one of them (the lost saturation) is the
 configuration's `[[fault]]`. CI runs the patched model checks and `signoff
 --only lock,design,bench` of release 1.1.
 
-The layout of release 1.1 is built by the committed ECO scripts (run 014):
+The layout of release 1.1 is built by the committed ECO scripts (runs 014 and 015):
 the patch on the final database of release 1.0, the two repair passes, the
 final database, GDS and views. Its LEF equals release 1.0's, and its four
 Liberty models are committed in `views/release-1.1/`. Over that build the
@@ -153,14 +150,16 @@ Open:
   inverters. The clk reset tree therefore starts about 28 ps later at SS,
   and the arcs to `pairK_valid`, `fill_ready` and `scan_out[14]` grow by up
   to 38 ps in the new Liberty models, within every budget (run 014).
-- The release 1.1 run: `make signoff SIGNOFF_ARGS=--release` from a clean
-  checkout with an empty `build/`, with both configurations at SIGNOFF PASS,
-  has not been made. Run 014 passed over a build that was not empty.
-- In the ECO's configuration the lost reset of the broadcast's home load
-  (mutant 2) counts as a survivor, where release 1.0's run set it aside by
-  rule; the run does not say why its analysis ended otherwise. The two runs
-  drew the same 50 mutants, from the same RTL lines of the unchanged units,
-  and the reason in the next item holds for both.
+- The lost reset of the broadcast's home load (mutant 2) was set aside in
+  release 1.0's run 012, by the command's rule for a change that shows only
+  at a RAM's idle pins or in reads that no output uses, but counted as a
+  survivor in the ECO's runs 014 and 015 and in release 1.0's run 015
+  (93.3% of 30, against 96.7% in run 012). The command's help says that on a
+  large design this analysis may not finish and the mutant then stays a
+  survivor. Release 1.0's run in run 015 shared the machine with the ECO's
+  stages, which fits that reading, but the run does not say which happened.
+  Both configurations draw the same 50 mutants, from the same RTL lines of
+  the unchanged units, and the reason in the next item holds for both.
 - The thinnest figures rest on the SRAMs' typical-only views: hold at FF
   from a fill register into position bank 1 (+6.0 ps) and the list buffer
   read into the replay queue (+14.7 ps of setup at SS).
@@ -180,10 +179,11 @@ Open:
 - The ECO keeps its own split of nets with a load over 300 ps of slew,
   because the resizer judges the nets it changes on wire load models after
   `read_spef` (run 008).
-- The integration notes take the pin, strap and bit-slice site figures from
-  run 008 and the clock and `scan_en` figures from run 011. The scripts of
-  the stages that place pins, straps and sites have not changed since run
-  008, but those figures were not measured again.
+- Release 1.1's scan enable buffer for the new flops hangs on the net from
+  the `scan_en` port's buffer to the first trunk buffer and adds about 60 um
+  of wire to it, so the latest SE pin settles 32.2 ps later at SS (406.8 ps
+  against 374.6 ps, run 015). The `shift` timing passes, and the
+  integration notes give the new figure.
 - Synthesis names the nets of RTL functions after the source file's path,
   so the netlist, SPEF and database carry the checkout's path in some net
   names (for example `compactor/encode$func$/work/rel10/rtl/...`). The
@@ -211,13 +211,13 @@ the flow's platform folder; no kit file is copied here.
 | `make route`, `eco`, `final`, `gds` | fillers and detailed routing, the two ECO passes on the routed database (port buffer and slew, then setup and hold, each on the extraction of the database before it), the final database with extracted timing, and the GDS |
 | `make views` | LEF, late and early Liberty and SPEF for each corner, netlist and SDC, in `build/flow/results/asap7/cuprite_ple/lanes6/views` |
 | `make update-views` | copies the LEF and Liberty models of the final database into `views/`, after a new sign-off |
-| `make integration-figures` | clock insertion at SS and FF, `scan_en` settling and chain lengths for the integration notes |
+| `make integration-figures` | the figures of the integration notes from the final database and its GDS: outline, pin groups, the pair lanes' register rows, supply pins and power grid, macros, clock insertion at SS and FF, `scan_en` settling and chain lengths (`make eco-integration-figures` for release 1.1) |
 | `make bitslice-picture` | the bit-slice registers of the final database, coloured by group |
 | `make check-models` | every port timed flat on the final database and through the Liberty models, at both corners, within 2 ps |
 | `make report-classes` | the worst setup path at SS and hold path at FF of each class, in both modes |
 | `make check-final` | the project's checks on the final database: SLVT share, outline, bit-slice sites, utilization and port-register clocks |
 | `make scan-shift-final` | the scan shift simulation on the final netlist |
-| `make signoff` | both releases from a clean checkout: every stage of release 1.0 to GDS and the views, then the ECO of release 1.1 on its final database while release 1.0's sign-off run goes on beside it, then the ECO's sign-off run and the project's own checks on each final database (outside CI). Release 1.0 alone, with its sign-off run and own checks, took between 2.5 and 4 hours on 8 threads, depending on the machine's load. In run 014 the ECO's stages took 79 minutes, release 1.0's sign-off run 30 minutes on 6 cores, the ECO's 13 minutes, and the own checks about 9 minutes for each release |
+| `make signoff` | both releases from a clean checkout: every stage of release 1.0 to GDS and the views, then the ECO of release 1.1 on its final database while release 1.0's sign-off run goes on beside it, then the ECO's sign-off run and the project's own checks on each final database (outside CI). Release 1.0 alone, with its sign-off run and own checks, took between 2.5 and 4 hours on 8 threads, depending on the machine's load. The release run of release 1.1 (run 015) took 6 h 45 min: release 1.0's stages 3 h 20 min, the ECO's stages 2 h 33 min with release 1.0's sign-off run (53 minutes on 6 cores) beside them, the ECO's sign-off run 22 minutes and the own checks of both releases 31 minutes. Over the same scripts run 014's ECO stages took 79 minutes, so the time depends much on the machine |
 | `make eco-src` | applies the patches in `eco/replay_cycles/` to a copy of `rtl/`, `tb/` and `model/` in `build/eco/replay_cycles/` |
 | `make eco-synth`, `eco-patch`, `eco`, `eco-final`, `eco-gds`, `eco-views` | the ECO of release 1.1: synthesis of the patched RTL, the functional patch on the final database of release 1.0, the two repair passes, the final database, GDS and views, into `build/flow/results/asap7/cuprite_ple/lanes6_replay_cycles` |
 | `make eco-check-final`, `eco-report-classes`, `eco-check-models`, `eco-scan-shift-final`, `eco-xcheck` | the project's own checks on the ECO's final database and patched RTL |
