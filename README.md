@@ -17,7 +17,9 @@ f8ec717, signed off: release 1.0 and the ECO `replay_cycles` that adds the
 clean checkout of f8ec717 with an empty `build/` rebuilt release 1.0 from its
 RTL, made the ECO on its final database, gave SIGNOFF PASS for both
 configurations with the release bars, passed every own check on both final
-databases and ended "signed off" (run 015).
+databases and ended "signed off" (run 015). The commits on `main` after
+f8ec717 change only `make integration-figures`, which is no stage's input,
+and the documents.
 
 | release | commit | what it is | state | figures |
 |---|---|---|---|---|
