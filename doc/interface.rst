@@ -121,6 +121,9 @@ is built with ``LANES`` = 6, and the RTL accepts 6 to 10.
      -
      - Scan chain outputs, tied low in the RTL.
 
+In functional mode the block is specified at these two periods, at any phase
+between the clocks.
+
 On the fill port and each pair lane a transfer takes place at a rising ``clk``
 edge at which valid and ready are both high. Once ``pairK_valid`` is high it
 stays high, with ``pairK_data`` unchanged, until the transfer or a reset.
@@ -315,8 +318,9 @@ ignored on a write and read as 0.
        address is unmapped.
 
 The reset values are those after ``rst_n``. Reads are allowed in every state.
-While a command runs, the counters and ``LIST_LENGTH`` may be read in the
-middle of an update, and only ``STATUS`` is exact. The reads of
+While a command runs, the counters that it updates, and ``LIST_LENGTH`` during
+a build, may be read in the middle of an update, and every other register
+reads exactly. The reads of
 ``REPLAY_CYCLES`` are bounded as Replay cycles states. Their values are specified
 once the state is IDLE again. A write to a read-only register is
 ignored without error in every state. A write to ``STATUS`` with bit 4 set
@@ -407,8 +411,9 @@ cycles in the BUILD state, where D = 9 is a pipeline constant, the same for
 every build, overflowed or not.
 
 At the return to IDLE ``LIST_VALID`` is 1 unless ``OVERFLOW`` is set, and
-``LIST_LENGTH`` and ``PAIR_COUNT`` hold their final values. A build leaves
-``REPLAY_PAIRS`` and ``REPLAY_CYCLES`` unchanged.
+``LIST_LENGTH`` and ``PAIR_COUNT`` hold their final values. ``OVERFLOW`` is set
+at the return to IDLE, with ``LIST_VALID``, and reads 0 while the build runs. A
+build leaves ``REPLAY_PAIRS`` and ``REPLAY_CYCLES`` unchanged.
 
 
 Replay
@@ -418,8 +423,8 @@ The replay sends every pair of the list and leaves ``LIST_VALID`` set, and it
 can be repeated. A list that holds only END sends no pair and returns to IDLE
 with ``REPLAY_PAIRS`` at 0.
 
-The state returns to IDLE at edge T+2, where T is the edge that transfers the
-last pair of the list, on whichever lane. A list that holds only END returns
+The state returns to IDLE at edge T+2, where T is the edge of the replay's
+final transfer, on whichever lane. A list that holds only END returns
 at E3+5.
 
 
@@ -565,7 +570,9 @@ testbench.
 
 * C is the first ``cfg_clk`` rising edge at which the request-level register
   samples ``reg_req`` high. The level rises at C, and write, address and data
-  are captured at C and held while the level is high.
+  are captured at C and held while the level is high. After a served access
+  the level rises no earlier than the third ``cfg_clk`` edge after that
+  access's C' (below).
 * E1, E2 and E3 are the first three ``clk`` rising edges strictly after C. The
   level passes two synchronizer flops at E1 and E2, and the access is served at
   E3 unless the clk domain is in reset then (see Resets). A write takes effect
@@ -648,7 +655,9 @@ is high once it has risen.
 Reset of the cfg_clk domain alone
 ---------------------------------
 
-``reg_ack`` is low from the moment ``cfg_rst_n`` falls until Rc. During the
+``reg_ack`` is low from the moment ``cfg_rst_n`` falls until Rc. From the
+fall of ``cfg_rst_n`` until the third ``cfg_clk`` edge after Rc, ``reg_rdata``
+has no defined value while ``reg_ack`` is low. During the
 reset the request level can fall, at a ``cfg_clk`` edge at which ``reg_req`` is
 low, but it never rises. The clk domain is not affected, and a command that is
 running goes on.
@@ -667,8 +676,9 @@ running goes on.
      - The level falls. The access is still served once, at its E3, because
        the level was high at E1. ``reg_ack`` stays low after the reset.
    * - ``reg_req`` rises during the reset
-     - The level rises at the first ``cfg_clk`` edge after Rc, which is C, and
-       the access completes normally.
+     - The level rises at the first ``cfg_clk`` edge after Rc that the rule
+       for C in Register handshake allows, which is C, and the access
+       completes normally.
 
 A command is carried out exactly once in each case.
 
@@ -723,7 +733,9 @@ Where requests meet
    * - ``LIST_INDEX`` write (debug list read) outside IDLE
      - Refused, ``ERROR`` set, ``LIST_DATA0`` to ``LIST_DATA3`` unchanged.
    * - Register read during a command
-     - Allowed. ``STATUS`` is exact and the counters may be mid-update.
+     - Allowed. The counters that the command updates, and ``LIST_LENGTH``
+       during a build, may be mid-update, and every other register reads
+       exactly.
    * - ``STATUS`` write during a command
      - Allowed. It clears ``ERROR`` when bit 4 is set.
    * - ``ERROR`` set and cleared in the same cycle
