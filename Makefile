@@ -158,6 +158,7 @@ include mk/route.mk
 include mk/views.mk
 include mk/final_checks.mk
 include mk/eco.mk
+include mk/reset_paths.mk
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*/asap7/cuprite_ple/$(FLOW_VARIANT)

@@ -491,6 +491,18 @@ cfg_clk. Every crossing path therefore gets ``set_max_delay
 least 941 ps of margin. The reset pins keep a bound of the same kind rather than
 a false path.
 
+The fall of a reset pin also reaches the outputs that its reset forces low,
+through the synchronizer's asynchronous set and the reset gate, with no clock
+edge on the way. From release 1.2 the constraints time that path too. It counts
+from the clock's mean arrival, as the port budgets do, and gets what the table
+of the timing budget leaves inside for the output: 398 ps to ``fill_ready``,
+538 ps to each ``pairK_valid`` and 2,472 ps to ``reg_ack``. The top drives each
+reset pin from a register on the domain's clock and times its wire against the
+rest of that share, with the arcs of the timing models. The rise of a pin
+reaches the domain only through the clock, because the kit's rising arc from
+the set pin needs the flop's clear pin low, and the synchronizers tie it high.
+In mode ``shift`` the tester holds both reset pins high.
+
 Each reset pin enters its domain through ``ple_reset_sync``, whose output
 ``reset`` is active high. Every other flop has a synchronous reset, because
 ASAP7's scan flops have no asynchronous reset. A reset of the clk domain alone

@@ -28,6 +28,7 @@ set classes [list \
     "register port outputs" [list -to [get_ports {reg_ack reg_rdata*}]] \
     "crossings, cfg_clk to clk" [list -from [get_clocks cfg_clk] -to [get_clocks clk]] \
     "crossings, clk to cfg_clk" [list -from [get_clocks clk] -to [get_clocks cfg_clk]] \
+    "reset pins to the outputs" [list -from [get_ports {rst_n cfg_rst_n}] -to [get_ports {fill_ready pair*_valid reg_ack}]] \
 ]
 
 set report [open $::env(REPORTS_DIR)/classes_${mode}_$corner.rpt w]

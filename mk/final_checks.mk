@@ -23,11 +23,14 @@ check-final: $(CHECK_ODB)
 # worst path of each class, setup at SS and hold at FF, in both modes
 .PHONY: report-classes
 
+CLASSES_FUNC_SDC ?= $(abspath constraints/func.sdc)
+CLASSES_SHIFT_SDC ?= $(abspath constraints/shift.sdc)
+
 report-classes: $(RESULTS)/6_final.odb
-	MODE_SDC=$(abspath constraints/func.sdc) $(call stage,report_classes,classes_func_slow) CORNERS=slow
-	MODE_SDC=$(abspath constraints/func.sdc) $(call stage,report_classes,classes_func_fast) CORNERS=fast
-	MODE_SDC=$(abspath constraints/shift.sdc) $(call stage,report_classes,classes_shift_slow) CORNERS=slow
-	MODE_SDC=$(abspath constraints/shift.sdc) $(call stage,report_classes,classes_shift_fast) CORNERS=fast
+	MODE_SDC=$(CLASSES_FUNC_SDC) $(call stage,report_classes,classes_func_slow) CORNERS=slow
+	MODE_SDC=$(CLASSES_FUNC_SDC) $(call stage,report_classes,classes_func_fast) CORNERS=fast
+	MODE_SDC=$(CLASSES_SHIFT_SDC) $(call stage,report_classes,classes_shift_slow) CORNERS=slow
+	MODE_SDC=$(CLASSES_SHIFT_SDC) $(call stage,report_classes,classes_shift_fast) CORNERS=fast
 	cat $(REPORTS)/classes_*.rpt
 
 # picture of the bit-slice columns on the final database

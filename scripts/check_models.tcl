@@ -11,9 +11,7 @@ set tolerance 2.0
 # Every output carries this load, in fF.
 set output_load 10
 
-# Port groups of the comparison, by name pattern. The reset pins are left
-# out, because their budgets are path delays that ignore clock latency, which
-# a Liberty model can't carry.
+# Port groups of the comparison, by name pattern
 set groups {
     fill {fill_*}
     pair0 {pair0_*}
@@ -22,7 +20,15 @@ set groups {
     pair3 {pair3_*}
     reg {reg_*}
     scan {scan_*}
+    reset {*rst_n}
 }
+
+# Reset pins and the clocks of their domains. Only the fall of a reset pin
+# passes its synchronizer without a clock edge, through the flops'
+# asynchronous set, so the check times the fall: its setup against the clock
+# and its arcs to every output that it reaches. The release is retimed by the
+# synchronizer and has no arc to compare.
+set resets {rst_n clk cfg_rst_n cfg_clk}
 
 proc group_of {port} {
     foreach {group pattern} $::groups {
@@ -64,7 +70,7 @@ proc measure {file transition} {
 
     set inputs {}
     foreach port [all_inputs] {
-        if {[group_of [get_full_name $port]] ne ""} {
+        if {[group_of [get_full_name $port]] ni {"" reset}} {
             lappend inputs $port
         }
     }
@@ -98,6 +104,37 @@ proc measure {file transition} {
                 set ends [find_timing_paths -${transition}_to $port -path_delay $side \
                     -group_path_count 1 -endpoint_path_count 1]
                 write_figures $out $port ${name}_$transition $ends
+            }
+        }
+    }
+
+    # reset pins, after every other figure, so that their arrivals don't
+    # change the clock-to-output figures above
+    foreach {name clock} $::resets {
+        set port [get_ports $name]
+        set_input_delay 0 -clock $clock $port
+
+        # Setup is read at the registers and the model's own check, so the
+        # paths to the outputs are left to the arcs below. Only those
+        # endpoints are pins of an instance.
+        set checks {}
+        foreach end [find_timing_paths -fall_from $port -path_delay max \
+                -group_path_count 1000000 -endpoint_path_count 1] {
+            if {[string first / [get_full_name [get_property $end endpoint]]] >= 0} {
+                lappend checks $end
+            }
+        }
+        write_figures $out $port setup_fall $checks
+
+        # A line of an arc is the output, the reset pin, the figure and ps.
+        foreach transition {rise fall} {
+            foreach {side kind} {max late min early} {
+                set ends [find_timing_paths -fall_from $port -${transition}_to $outputs -path_delay $side \
+                    -group_path_count [llength $outputs] -endpoint_path_count 1]
+                foreach end $ends {
+                    set arrival [format %.3f [sta::time_sta_ui [$end data_arrival_time]]]
+                    puts $out "[get_full_name [get_property $end endpoint]] $name ${kind}_$transition $arrival"
+                }
             }
         }
     }
@@ -145,7 +182,8 @@ if {$step eq "flat"} {
 
     # func.sdc as sign-off reads it, less the port drivers, loads and budgets
     # Its exceptions are left out too. They lie between the two clocks, which
-    # the comparison keeps apart, or on the reset pins, which it leaves out.
+    # the comparison keeps apart, or on the reset pins, whose fall it times
+    # on its own terms.
     set passed_over {set_driving_cell set_load set_input_delay set_output_delay set_max_delay set_false_path}
     foreach command $passed_over {
         rename $command check_$command
@@ -156,6 +194,10 @@ if {$step eq "flat"} {
         rename $command {}
         rename check_$command $command
     }
+
+    # The timer follows the synchronizers' asynchronous set arcs only with
+    # this variable, whatever the constraints say.
+    set ::sta_preset_clear_arcs_enabled 1
 
     # parasitics as the model had them
     if {[design_is_routed]} {
@@ -241,7 +283,7 @@ if {$step eq "flat"} {
     measure $work/model_$corner.txt $transition
 } elseif {$step eq "compare"} {
     # both corners, pin by pin
-    set kinds {setup setup hold hold late "clock-to-output, late" early "clock-to-output, early"}
+    set kinds {setup setup hold hold late "to output, late" early "to output, early"}
     set failures {}
     set summary {}
     foreach corner {slow fast} {
@@ -263,16 +305,27 @@ if {$step eq "flat"} {
             close $in
         }
 
+        # A missing pin is named once, and a missing arc from a reset pin
+        # once for each output.
         set missing {}
         foreach key [dict keys $figures(model)] {
+            lassign $key port clock name
             if {![dict exists $figures(flat) $key]} {
-                dict set missing [lindex $key 0] "in the model only"
+                if {[string match *rst_n $clock]} {
+                    dict set missing "$port from $clock" "has an arc in the model and no path flat"
+                } else {
+                    dict set missing $port "is in the model only"
+                }
             }
         }
         dict for {key flat} $figures(flat) {
             lassign $key port clock name
             if {![dict exists $figures(model) $key]} {
-                dict set missing $port "missing from the model"
+                if {[string match *rst_n $clock]} {
+                    dict set missing "$port from $clock" "is timed flat and has no arc in the model"
+                } else {
+                    dict set missing $port "is missing from the model"
+                }
                 continue
             }
             set model [dict get $figures(model) $key]
@@ -305,7 +358,7 @@ if {$step eq "flat"} {
             dict set summary $row [list $pins $worst_flat $worst_model $largest $where]
         }
         dict for {port problem} $missing {
-            lappend failures "$corner: $port is $problem"
+            lappend failures "$corner: $port $problem"
         }
     }
 
@@ -316,16 +369,16 @@ if {$step eq "flat"} {
         close $in
     }
     puts "Worst figure in ps of each port group, flat and through the model, and the largest difference at a pin"
-    puts [format "%-6s %-8s %-23s %-6s %5s %9s %9s %9s  %s" group clock figure corner pins flat model largest "at pin"]
+    puts [format "%-6s %-9s %-23s %-6s %5s %9s %9s %9s  %s" group from figure corner pins flat model largest "at pin"]
     foreach {group pattern} $groups {
         set timed 0
-        foreach clock {clk cfg_clk} {
+        foreach clock {clk cfg_clk rst_n cfg_rst_n} {
             foreach {kind label} $kinds {
                 foreach corner {slow fast} {
                     set row [list $group $clock $kind $corner]
                     if {![dict exists $summary $row]} continue
                     lassign [dict get $summary $row] pins flat model largest where
-                    puts [format "%-6s %-8s %-23s %-6s %5d %9.1f %9.1f %9.2f  %s" \
+                    puts [format "%-6s %-9s %-23s %-6s %5d %9.1f %9.1f %9.2f  %s" \
                         $group $clock $label $corner [dict size $pins] $flat $model $largest $where]
                     incr timed
                 }

@@ -77,6 +77,9 @@ record eco_signoff_function $?
 # constraints and taps on the placed database
 placed=build/flow/results/asap7/cuprite_ple/lanes$lanes/3_2_global_place.odb
 step signoff_early signoff_partial cuprite_ple build/signoff/early --early "$placed"
+# Release 1.2's constraints name only ports and the reset synchronizers,
+# which release 1.0's placed database holds too.
+step signoff_early_reset_paths signoff_partial cuprite_ple_reset_paths build/signoff/early_reset_paths --early "$placed"
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Full build of release 1.0 and of its ECO to GDS, the sign-off command on
-# both and the project's own checks on both; `make signoff` calls this.
+# Full build of release 1.2 to GDS, through release 1.0 and the ECO of
+# release 1.1, then the sign-off command and the project's own checks on
+# release 1.2; `make signoff` calls this.
 # Pass --record to renew runs/signoff.csv from this run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -43,30 +44,28 @@ verdict_of() {
     return $status
 }
 
-# Release 1.0's sign-off run reads only finished files, so it runs on 6 cores
-# beside the ECO's 8 threads. The make steps stay in one process, because two
-# makes would rewrite the same stage stamps at once.
-verdict_of cuprite_ple -j 6 "$@" &
-release_run=$!
-
 # release 1.1: the ECO replay_cycles on the final database of release 1.0
 step eco_gds make eco-gds LANES="$lanes" NUM_CORES=8
 step eco_views make eco-views LANES="$lanes" NUM_CORES=8
 
-wait $release_run || failures+=("signoff_run_cuprite_ple")
-verdict_of cuprite_ple_replay_cycles "$@" || failures+=("signoff_run_cuprite_ple_replay_cycles")
+# release 1.2: release 1.1's database with the reset pins timed through
+# their synchronizers. The configurations of releases 1.0 and 1.1 are not
+# run again: their models have no arc from the reset pins, which the model
+# check now requires.
+step reset_paths_final make reset-paths-final LANES="$lanes" NUM_CORES=8
+step reset_paths_views make reset-paths-views LANES="$lanes" NUM_CORES=8
 
-# the project's own checks on each final database
-step check_final make check-final LANES="$lanes" NUM_CORES=8
-step report_classes make report-classes LANES="$lanes" NUM_CORES=8
-step check_models make check-models LANES="$lanes" NUM_CORES=8
-step scan_shift_final make scan-shift-final LANES="$lanes"
-step xcheck make xcheck
-step eco_check_final make eco-check-final LANES="$lanes" NUM_CORES=8
-step eco_report_classes make eco-report-classes LANES="$lanes" NUM_CORES=8
-step eco_check_models make eco-check-models LANES="$lanes" NUM_CORES=8
-step eco_scan_shift_final make eco-scan-shift-final LANES="$lanes" NUM_CORES=8
-step eco_xcheck make eco-xcheck LANES="$lanes"
+# The sign-off run reads only finished files, so it runs on 6 cores beside
+# the project's own checks on the final database of release 1.2.
+verdict_of cuprite_ple_reset_paths -j 6 "$@" &
+release_run=$!
+
+step check_final make reset-paths-check-final LANES="$lanes" NUM_CORES=8
+step report_classes make reset-paths-report-classes LANES="$lanes" NUM_CORES=8
+step check_models make reset-paths-check-models LANES="$lanes" NUM_CORES=8
+step scan_shift_final make reset-paths-scan-shift-final LANES="$lanes" NUM_CORES=8
+step xcheck make eco-xcheck LANES="$lanes"
+wait $release_run || failures+=("signoff_run_cuprite_ple_reset_paths")
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
