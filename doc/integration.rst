@@ -400,8 +400,31 @@ the clk domain alone and Reset of the cfg_clk domain alone.
 
 ``fill_ready`` and every ``pairK_valid`` are gated by the clk-domain reset,
 and ``reg_ack`` by the cfg_clk-domain reset. The synchronizer's flops are set
-asynchronously, so these outputs go low as soon as the pin falls. This is a
-path from a reset pin to an output, and the top has to time it.
+asynchronously, so these outputs go low as soon as the pin falls, with no
+clock edge on the way. A receiving register that is not in reset samples the
+falling output, so the top must time this path. From release 1.2 the block's
+constraints bound it and the timing models carry it as an arc from the fall
+of the reset pin (section Timing models). The bound counts from the clock's
+mean arrival and leaves each output what the port budgets leave inside the
+block, 398 ps to ``fill_ready``, 538 ps to each ``pairK_valid`` and 2,472 ps
+to ``reg_ack``. At SS, at the models' input transition and 10 fF, the arcs
+are up to 483.5 ps from ``rst_n`` to ``pair0_valid``, 331.0 ps to
+``fill_ready`` and 189.1 ps from ``cfg_rst_n`` to ``reg_ack``. With the
+constraints' drivers and loads the least slack against these shares is
+27.6 ps, at ``fill_ready`` (run 016). A top that drives
+a reset pin from a register on the domain's clock times that register, its
+wire, the arc and its own receiving register as one path within the period.
+A top that drives it from an asynchronous source can't time the path, and its
+receivers must allow for a falling ``fill_ready``, ``pairK_valid`` or
+``reg_ack`` at any moment.
+
+The fall of a reset pin also reaches the synchronous reset of every register
+and clock gate of its domain through the synchronizer. For all of them to
+take the reset at one edge, at SS the fall of ``rst_n`` must reach its pin
+594.4 ps before that edge at the ``clk`` pin, and the fall of ``cfg_rst_n``
+367.9 ps before the edge at the ``cfg_clk`` pin. The models give these as the
+setup of the falling pin (run 016). A later fall reaches some registers one
+edge later, which a reset of several cycles allows.
 
 
 Scan
@@ -606,7 +629,9 @@ values are single numbers and hold at this edge rate only.
      - Setup, hold, clock to output
    * - ``rst_n``, ``cfg_rst_n``
      - ``clk``, ``cfg_clk``
-     - Setup of the release only
+     - Setup of the release and of the fall, and from release 1.2 an arc
+       from the fall to ``fill_ready`` and every ``pairK_valid``
+       (``rst_n``) or to ``reg_ack`` (``cfg_rst_n``)
    * - ``scan_en``
      - None
      - Capacitance only
@@ -614,7 +639,12 @@ values are single numbers and hold at this edge rate only.
 Inside the block each reset pin is bounded by a path delay of one ``clk``
 period that ignores clock latency, with no hold requirement. A Liberty model
 can't hold a budget of that kind, so the top has to bound the two reset wires
-in the same way. ``scan_en`` has no arcs, because mode ``func`` holds it low
+in the same way. Only the fall of a reset pin has an arc to an output. The
+kit's flop also has a rising arc from its set pin, but only while its clear
+pin is low, and the synchronizers tie the clear pin high, so the release
+reaches the domain only through the clock. The early models carry the
+earliest arrival of each arc from a reset pin, as they do for the clock to
+output. ``scan_en`` has no arcs, because mode ``func`` holds it low
 and no model is written for mode ``shift``. ``VDD`` and ``VSS`` appear as
 inputs without arcs.
 
@@ -629,8 +659,12 @@ input transition on every input and 10 fF on every output. The flat side
 reads the functional constraints for their derates and case analysis, and the
 wrapper gets the top's 5% derate on cells and nets. The check compares setup
 and hold at every data input and the late and early clock to output at every
-output, pin by pin, and fails on a difference over 2 ps, a quarter of the hold
-uncertainty, or on a pin missing from one side.
+output, pin by pin. It times the fall of each reset pin through the
+synchronizers' asynchronous set whatever the constraints say, and compares
+its setup and its late and early arcs to every output that it reaches. It
+fails on a difference over 2 ps, a quarter of the hold uncertainty, or on a
+pin or an arc from a reset pin missing from one side. On the models of
+releases 1.0 and 1.1, which have no arc from a reset pin, it fails.
 
 
 Releases
@@ -692,6 +726,37 @@ checkout (run 015). For the integrator it changes only the following.
        clock gate test enable at 409.3 ps, 32.2 ps later than in release 1.0
        (run 015). A tester or test controller that changes ``scan_en`` about
        400 ps ahead of the next edge must allow 430 ps for release 1.1.
+
+Release 1.2 is release 1.1's layout, cell for cell and wire for wire, with
+the paths from the reset pins to the outputs that they force low timed and
+carried in the models (section Resets). It is not signed off: its bound of
+5 ns from ``cfg_rst_n`` to ``reg_ack`` is longer than the specification's
+limit of 941 ps on a path delay, and that item stands open. For the
+integrator it changes only the following against release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.2
+   * - LEF, GDS, netlist, SPEF
+     - Those of release 1.1. The release's final database is a copy of
+       release 1.1's, and its sign-off run holds every cell and wire to it.
+   * - Liberty, SS and FF
+     - New models in ``views/release-1.2/``, under the same cell name. They
+       add an arc from the fall of ``rst_n`` to ``fill_ready`` and to every
+       ``pairK_valid``, one from the fall of ``cfg_rst_n`` to ``reg_ack``, and
+       the setup of each falling reset pin. Every other arc equals release
+       1.1's.
+   * - SDC
+     - ``eco/reset_paths/func.sdc`` reads release 1.0's ``constraints/func.sdc``
+       and adds the reset paths. It sets OpenSTA's variable
+       ``sta_preset_clear_arcs_enabled``, without which the timer does not
+       follow the set arc of a flop. The hand-off SDC of ``make
+       reset-paths-views`` starts with that line. Mode ``shift`` keeps
+       ``constraints/shift.sdc``, because the tester holds both reset pins
+       high while the chains shift.
 
 The layout of release 1.0 holds no spare cells. The ECO places its cells in
 sites that fill cells had taken, next to their loads, and routes them on the

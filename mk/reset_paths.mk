@@ -67,7 +67,13 @@ RESET_PATHS_CHECK = $(MAKE) --no-print-directory FLOW_VARIANT=$(RESET_PATHS_VARI
 
 .PHONY: reset-paths-check-final reset-paths-report-classes reset-paths-check-models reset-paths-scan-shift-final
 
+# The release's layout files must be release 1.1's, byte for byte, because
+# the sign-off command refuses a [frozen] start that equals the final layout.
 reset-paths-check-final: $(RESET_PATHS_RESULTS)/6_final.odb
+	for file in 6_final.odb 6_final.v 6_final.spef 6_final.gds; do \
+		cmp $(ECO_RESULTS)/$$file $(RESET_PATHS_RESULTS)/$$file || { echo "FAIL: $$file differs from release 1.1's"; exit 1; }; \
+	done
+	@echo "pass: database, netlist, SPEF and GDS equal to release 1.1's"
 	$(RESET_PATHS_CHECK) check-final
 
 reset-paths-report-classes: $(RESET_PATHS_RESULTS)/6_final.odb

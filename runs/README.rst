@@ -203,9 +203,21 @@ sign-off command's check of the routed database.
      - 8,225
      - 60,968
 
+   * - 016 release 1.2
+     - e214c14 and ``eco/replay_cycles/rtl.patch``
+     - 6
+     - Release 1.2: release 1.1's database with the reset pins timed through their synchronizers (``eco/reset_paths/func.sdc``) and models with those arcs; every stage from an empty ``build/``, sign-off run with --record (28 passed, ``sdc`` open, ``frozen`` and ``goals`` refused for a start equal to the final layout) and every own check
+     - +10.3
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 8,225
+     - 60,968
+
 Records: ``001-trial-lanes8.rst``, ``002-lanes6-placement.rst``,
 ``003-trial-lanes10.rst``, ``004-trial-cts-grt.rst``, ``005-route.rst``,
 ``006-eco.rst``, ``007-eco-slew.rst``, ``008-clean-skid-columns.rst``,
 ``010-clean-two-pass-eco.rst`` (run 009 is described there),
 ``011-hold-margin.rst``, ``012-release-1.0.rst``, ``013-eco-replay-cycles.rst``,
-``014-eco-sign-off.rst``, ``015-release-1.1.rst``.
+``014-eco-sign-off.rst``, ``015-release-1.1.rst``, ``016-reset-paths.rst``.

@@ -39,3 +39,23 @@ cuprite_ple_replay_cycles,setup_slack_ns,0.010348
 cuprite_ple_replay_cycles,synth_cells,60115
 cuprite_ple_replay_cycles,timed_endpoints,33238
 cuprite_ple_replay_cycles,wire_length_um,447145
+cuprite_ple_reset_paths,bench_build_pairs_per_cycle,5.9825
+cuprite_ple_reset_paths,bench_cycles,115775
+cuprite_ple_reset_paths,bench_lanes,6
+cuprite_ple_reset_paths,bench_replay_full_cycles,678
+cuprite_ple_reset_paths,bench_replay_latency_cycles,6
+cuprite_ple_reset_paths,bench_replay_pairs_per_cycle,3.8652
+cuprite_ple_reset_paths,build_pairs_per_lane_cycle,0.997083
+cuprite_ple_reset_paths,cell_area_um2,8225.02
+cuprite_ple_reset_paths,core_area_um2,24404.7
+cuprite_ple_reset_paths,die_area_um2,25194.8
+cuprite_ple_reset_paths,excepted_endpoints,3578
+cuprite_ple_reset_paths,exceptions,22
+cuprite_ple_reset_paths,hold_slack_ns,0.005803
+cuprite_ple_reset_paths,max_delays_ns,5.941
+cuprite_ple_reset_paths,period_ns,0.941
+cuprite_ple_reset_paths,power_mw,55.725
+cuprite_ple_reset_paths,setup_slack_ns,0.010348
+cuprite_ple_reset_paths,synth_cells,60115
+cuprite_ple_reset_paths,timed_endpoints,33238
+cuprite_ple_reset_paths,wire_length_um,447145

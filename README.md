@@ -11,28 +11,35 @@ corner, at LANES = 6.
 
 ![Routed layout, runs 011 and 012, power grid hidden](runs/011-final-layout.png)
 
-**Status: Release 1.0, commit d8bb6e1, signed off. Release 1.1, commit
-f8ec717, signed off: release 1.0 and the ECO `replay_cycles` that adds the
-`REPLAY_CYCLES` register.** One `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of f8ec717 with an empty `build/` rebuilt release 1.0 from its
-RTL, made the ECO on its final database, gave SIGNOFF PASS for both
-configurations with the release bars, passed every own check on both final
-databases and ended "signed off" (run 015). The commits on `main` after
-f8ec717 change only `make integration-figures`, which is no stage's input,
-and the documents.
+**Status: Release 1.2 is release 1.1's layout with the paths from the reset
+pins to the outputs that they force low timed and carried in the models. It
+is not signed off: its bound of 5 ns from `cfg_rst_n` to `reg_ack` is longer
+than the specification's limit of 941 ps on a path delay, and the sign-off
+command can't judge `[frozen]` on a final database that equals release
+1.1's.** Releases 1.0 (d8bb6e1) and 1.1 (f8ec717) were signed off, but their
+constraints timed each reset pin only as far as its synchronizer, and their
+models have no arc from a reset pin. Run 016 built every stage of releases
+1.0, 1.1 and 1.2 from an empty `build/`. Over it the sign-off command passed
+28 checks of release 1.2, left `sdc` open for the 5 ns bound and refused
+`[frozen]` and the goals that rest on it, which now stand pending with the
+reason `tool:` while a byte comparison with release 1.1's files stands in.
+Every own check passed on release 1.2's final database. The figures of
+release 1.2 below come from run 016.
 
 | release | commit | what it is | state | figures |
 |---|---|---|---|---|
 | 1.0 | d8bb6e1 | the design at LANES 6, RTL frozen at e214c14 | signed off: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty `build/` ended SIGNOFF PASS (31 checks) and the own checks passed (run 012) | the table below |
 | 1.1 | f8ec717 | release 1.0 and the ECO `replay_cycles`: `REPLAY_CYCLES` at 0x0040 and the revision 1 in `ID` bits [19:16], made on the final database of release 1.0 | signed off: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty `build/` ended SIGNOFF PASS for release 1.0 (31 checks) and for the ECO (32 checks) and the own checks passed (run 015) | below, and run 015's [record](runs/015-release-1.1.rst) |
+| 1.2 | the commit of run 016's record | release 1.1's database, with the fall of each reset pin timed through its synchronizer to the outputs that its reset forces low (`eco/reset_paths/func.sdc`), and models with those arcs | not signed off: 28 checks passed, `sdc` open (the 5 ns bound from `cfg_rst_n` to `reg_ack`), `frozen` and `goals` refused by the command and pending with the reason `tool:`, own checks passed (run 016) | below, and run 016's [record](runs/016-reset-paths.rst) |
 
 The repository carries the branch `main` only, and releases are named by
-commit. The outline of both releases is a die of 187.002 x 134.73 um and a
-core of 184.842 x 132.03 um (1.4:1), and release 1.1 keeps release 1.0's
-LEF, pins, clock ports and port budgets. The layout and timing figures
+commit. The outline of all three releases is a die of 187.002 x 134.73 um and
+a core of 184.842 x 132.03 um (1.4:1), and releases 1.1 and 1.2 keep release
+1.0's LEF, pins, clock ports and port budgets. The layout and timing figures
 below come from run 012 (release 1.0), which run 015 repeated with equal
 figures, and the function figures from the sign-off command's bench on the
-same RTL. Release 1.1's figures come from run 015 at commit f8ec717.
+same RTL. Release 1.1's figures come from run 015 at commit f8ec717, and
+release 1.2's from run 016.
 
 ## Targets and results
 
@@ -57,7 +64,7 @@ same RTL. Release 1.1's figures come from run 015 at commit f8ec717.
 | replay throughput | at least 3.8 pairs a cycle | 3.8652 | bench `test=workload` |
 | replay latency | at most 6 cycles | 6 | bench `test=workload`, `test=review` |
 | coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | `signoff`, coverage |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% (run 012); 93.3%, 100% in run 015, where mutant 2 stayed a survivor (see the open items) | `signoff`, mutants |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 100% (run 012); 93.3%, 100% in run 015, where mutant 2 stayed a survivor (see the open items); 96.7%, 100% for release 1.2 in run 016, where it was set aside again | `signoff`, mutants |
 | equivalence, RTL match, crossings | proved | final netlist proved equal to the synthesized netlist and to the RTL; every crossing listed and of its scheme | run 012, `signoff` |
 | gate-level simulation | bench passes on both netlists | passes, every bench run on both netlists from three random starts and all ones | run 012, `signoff` |
 | faults | each own check and the review's design faults caught | 10 of 10 planted faults caught | run 012, `signoff` |
@@ -91,6 +98,21 @@ latency), it is not repeated.
 | gate-level simulation | every run on both netlists | every run on both netlists, with the `saturation` run of over 2.1 million cycles |
 | port budgets | every budget met | every budget met; `pairK_valid` and `fill_ready` 34 and 31 ps later at SS, through the clk reset tree (least slack 63.8 ps, `fill_ready`) |
 | Liberty models | within 2 ps of flat timing (largest 1.07 ps) | within 2 ps of flat timing (largest 1.07 ps) |
+
+### Release 1.2
+
+Release 1.2 is release 1.1's database, so every layout, function and power
+figure of release 1.1 holds for it. Run 016 measured what changed.
+
+| target | release 1.1 (run 015) | release 1.2 (run 016) |
+|---|---|---|
+| reset pins to `fill_ready`, `pairK_valid` and `reg_ack` | not timed | timed; least setup slack +27.6 ps at SS (`rst_n` to `fill_ready`, of the 398 ps that the port budget leaves inside); the bound to `reg_ack` is open (5 ns against the limit of 0.941 ns) |
+| arcs from a reset pin in the Liberty models | none | the fall of `rst_n` to `fill_ready` and every `pairK_valid`, the fall of `cfg_rst_n` to `reg_ack`, late and early, and the setup of each falling pin |
+| Liberty models against flat timing | every port within 2 ps, reset pins not compared | every port and every arc from a reset pin within 2 ps (largest 1.07 ps, arcs from the reset pins 0.73 ps) |
+| setup, hold at SS and FF, `func` | +10.3 ps, +5.8 ps | +10.3 ps, +5.8 ps (the same database) |
+| exceptions, excepted endpoints | 18, 1,076 | 22, 3,578 (the fall of each reset pin now reaches the synchronous reset of every register and clock gate) |
+| frozen against release 1.1 | | the sign-off command refuses a `[frozen]` start that equals the final layout, so `make reset-paths-check-final` compares the database, netlist, SPEF and GDS with release 1.1's byte for byte, and they are equal (pending row with reason `tool:`) |
+| sign-off command | SIGNOFF PASS (32 checks) | 28 checks passed; `sdc` open (the 5 ns bound); `frozen` and `goals` refused as above, now pending with reasons `tool:` (run 016) |
 
 ## What is closed and what is open
 
@@ -140,7 +162,48 @@ frozen against release 1.0, equivalence with the patched netlist, gate-level
 simulation with the `saturation` run, DRC, LVS and rebuilt views, and the
 project's own checks passed on the ECO's final database.
 
+Closed for release 1.2: the functional constraints of release 1.2
+(`eco/reset_paths/func.sdc`, release 1.0's constraints and the reset paths),
+the views of release 1.2 with an arc from the fall of each reset pin to every
+output that its reset forces low, late and early, the model check that
+compares the reset pins too, and the release's sign-off configuration. Run
+016 saw the new model check fail on the models of releases 1.0 and 1.1 (18
+and 17 findings: every arc and setup of a falling reset pin missing, and in
+release 1.0's models also the early clock to output of `fill_ready`, 4.3 ps
+late, because the timed set arc now also sets the slew at the synchronizer's
+output) and pass on release 1.2's.
+
 Open:
+- The bound from `cfg_rst_n` to `reg_ack` is 5 ns, one `cfg_clk` period, so
+  that `reg_ack` keeps its output budget of 2.5 ns and the block the 2,472 ps
+  that the plan leaves inside. The specification's limit on a path delay is
+  941 ps (`max_delay_ns`), and the timer takes the 2.5 ns budget off any path
+  delay that ends at `reg_ack`, so no bound within the limit can be met. The
+  item stands in `signoff/pending` and keeps release 1.2 from sign-off. The
+  path itself takes 189.1 ps at SS (run 016).
+- Mode `shift` does not time the reset pins through their synchronizers. The
+  tester holds both pins high while the chains shift, and a bound within the
+  limit of 941 ps can't leave the 3 ns output budget of mode `shift`. Holding
+  the pins by case analysis leaves release 1.0's reset bounds in
+  `constraints/shift.sdc` matching no path, which the sign-off command
+  rejects, so release 1.2 keeps that file as it is.
+- The kit's set-to-output arc of the synchronizer flop also rises, but only
+  under a low clear pin, which the synchronizers tie high. Release 1.2's
+  constraints declare the rising arc false on that ground. No testbench
+  assertion covers it.
+- The models of releases 1.0 and 1.1 have no arc from a reset pin, and `make
+  check-models` and `make eco-check-models` now fail on them. `make signoff`
+  therefore runs the sign-off command on release 1.2 only and the own checks
+  on release 1.2's database. The configurations of releases 1.0 and 1.1 stay
+  as they were signed off, and the fault `model_table_scaled` of release 1.0's
+  configuration now meets a check that fails without it.
+- With the set arc timed, the setup of a falling `rst_n` in the models is
+  594.4 ps at SS, the time that the last clk register needs to take the
+  reset at the next edge. The top may treat it as a path delay instead,
+  because a reset lasts several cycles.
+- The hand-off SDC of release 1.2 (`make reset-paths-views`) names
+  `constraints/func.sdc` in its first line, while it was written from
+  `eco/reset_paths/func.sdc`.
 - The cause of `[ERROR DRT-1231] Pin regs/list_data\[114\]$_SDFFE_PP0P_/SE
   does not have access point`, which stopped the patch stage's detailed
   routing in every trial of run 013 that moved the new cells' inputs to
@@ -205,7 +268,7 @@ the flow's platform folder; no kit file is copied here.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 17 minutes): model self-test and case check, the four-state simulation, the same model checks and `signoff --only lock,design,bench` on the patched sources of release 1.1, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff --early` on the placed database |
+| `make ci` | the test command (about 17 minutes): model self-test and case check, the four-state simulation, the same model checks and `signoff --only lock,design,bench` on the patched sources of release 1.1, `signoff --only lock,design,bench,coverage,mutants`, the flow through global placement with the floorplan check, and `signoff --early` on the placed database with the constraints of release 1.0 and of release 1.2 |
 | `make synth`, `floorplan`, `place`, `repair` | flow stages into `build/flow`, each from the previous stage's database |
 | `make bitslice-report`, `report-shift`, `image` | bit-slice distance report, shift-mode timing, placement picture |
 | `make stitch`, `scan-shift`, `xcheck` | scan stitching after repair, the scan shift simulation, the four-state simulation |
@@ -219,14 +282,16 @@ the flow's platform folder; no kit file is copied here.
 | `make report-classes` | the worst setup path at SS and hold path at FF of each class, in both modes |
 | `make check-final` | the project's checks on the final database: SLVT share, outline, bit-slice sites, utilization and port-register clocks |
 | `make scan-shift-final` | the scan shift simulation on the final netlist |
-| `make signoff` | both releases from a clean checkout: every stage of release 1.0 to GDS and the views, then the ECO of release 1.1 on its final database while release 1.0's sign-off run goes on beside it, then the ECO's sign-off run and the project's own checks on each final database (outside CI). Release 1.0 alone, with its sign-off run and own checks, took between 2.5 and 4 hours on 8 threads, depending on the machine's load. The release run of release 1.1 (run 015) took 6 h 45 min: release 1.0's stages 3 h 20 min, the ECO's stages 2 h 33 min with release 1.0's sign-off run (53 minutes on 6 cores) beside them, the ECO's sign-off run 22 minutes and the own checks of both releases 31 minutes. Over the same scripts run 014's ECO stages took 79 minutes, so the time depends much on the machine |
+| `make signoff` | release 1.2 from a clean checkout: every stage of release 1.0 to GDS and the views, the ECO of release 1.1 on its final database, release 1.2's final database and views, then the sign-off command on release 1.2 beside the project's own checks on its final database (outside CI). In run 016 release 1.0's stages took 1 h 36 min to the views on 8 threads and release 1.1's 1 h 17 min, most of it beside a second build, and release 1.2's stages, sign-off run and own checks about 45 minutes; the release run of release 1.1 (run 015) took 6 h 45 min on a slower machine |
 | `make eco-src` | applies the patches in `eco/replay_cycles/` to a copy of `rtl/`, `tb/` and `model/` in `build/eco/replay_cycles/` |
 | `make eco-synth`, `eco-patch`, `eco`, `eco-final`, `eco-gds`, `eco-views` | the ECO of release 1.1: synthesis of the patched RTL, the functional patch on the final database of release 1.0, the two repair passes, the final database, GDS and views, into `build/flow/results/asap7/cuprite_ple/lanes6_replay_cycles` |
 | `make eco-check-final`, `eco-report-classes`, `eco-check-models`, `eco-scan-shift-final`, `eco-xcheck` | the project's own checks on the ECO's final database and patched RTL |
 | `make eco-frozen-except`, `eco-picture`, `eco-image`, `eco-update-views` | the `[frozen]` except list of the removed and rewired cells written into `signoff/cuprite_ple_replay_cycles.except.toml`, a picture of the changed area, a picture of the whole final database, and the copy of the ECO's Liberty models into `views/release-1.1/` |
+| `make reset-paths-final`, `reset-paths-views`, `reset-paths-update-views` | release 1.2: release 1.1's final database, netlist, SPEF and GDS copied into `build/flow/results/asap7/cuprite_ple/lanes6_reset_paths`, its views with `eco/reset_paths/func.sdc`, and the copy of its Liberty models into `views/release-1.2/` |
+| `make reset-paths-check-final`, `reset-paths-report-classes`, `reset-paths-check-models`, `reset-paths-scan-shift-final` | the project's own checks on release 1.2, with its constraints |
 | `make trial-bench LANES=10 CASE=r2_pointer_l10` | the testbench on one case at another lane count |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` (`--check` compares) |
-| `signoff run signoff/cuprite_ple.toml` | the whole sign-off run of release 1.0 (`signoff/cuprite_ple_replay_cycles.toml` for release 1.1) |
+| `signoff run signoff/cuprite_ple_reset_paths.toml` | the whole sign-off run of release 1.2 (`signoff/cuprite_ple.toml` for release 1.0, `signoff/cuprite_ple_replay_cycles.toml` for release 1.1) |
 
 `build/` holds everything generated. CI runs `.ci/run`, which installs what is
 missing and calls `make ci`.
@@ -244,6 +309,7 @@ missing and calls `make ci`.
 | `scripts/` | CI, `make signoff`, the floorplan and final checks, the scan and four-state simulations |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `doc/` | plan, interface specification, design review, integration notes |
-| `views/` | LEF and Liberty models of release 1.0's signed-off database, generated by `make views`; `views/release-1.1/` holds release 1.1's Liberty models from `make eco-update-views` |
+| `views/` | LEF and Liberty models of release 1.0's signed-off database, generated by `make views`; `views/release-1.1/` holds release 1.1's Liberty models from `make eco-update-views`, and `views/release-1.2/` release 1.2's from `make reset-paths-update-views` |
 | `eco/replay_cycles/` | the ECO of release 1.1: RTL, bench and model patches, the registers it changes, and its scripts |
+| `eco/reset_paths/` | release 1.2: its functional constraints and its design file |
 | `runs/` | run table and records |
