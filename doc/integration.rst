@@ -629,8 +629,8 @@ values are single numbers and hold at this edge rate only.
      - Setup, hold, clock to output
    * - ``rst_n``, ``cfg_rst_n``
      - ``clk``, ``cfg_clk``
-     - Setup of the release and of the fall, and from release 1.2 an arc
-       from the fall to ``fill_ready`` and every ``pairK_valid``
+     - Setup of the release; from release 1.2 also the setup of the fall
+       and an arc from the fall to ``fill_ready`` and every ``pairK_valid``
        (``rst_n``) or to ``reg_ack`` (``cfg_rst_n``)
    * - ``scan_en``
      - None
@@ -754,7 +754,7 @@ integrator it changes only the following against release 1.1.
        and adds the reset paths. It sets OpenSTA's variable
        ``sta_preset_clear_arcs_enabled``, without which the timer does not
        follow the set arc of a flop. The hand-off SDC of ``make
-       reset-paths-views`` starts with that line. Mode ``shift`` keeps
+       reset-paths-views`` sets it in its first lines. Mode ``shift`` keeps
        ``constraints/shift.sdc``, because the tester holds both reset pins
        high while the chains shift.
 
