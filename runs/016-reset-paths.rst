@@ -173,3 +173,22 @@ intermediate databases of release 1.0 in this build are no longer those of
 its final database. The final databases of releases 1.0 and 1.1 were not
 touched, and every later step ran with ``-o`` on them. ``make signoff`` over
 this build would start again from the floorplan.
+
+Clean checkout
+--------------
+
+``make signoff`` ran from a fresh clone of 994eb33 with an empty ``build/``
+from 05:10 to 08:38. During release 1.1's stages the clone was moved to
+2e868d3, which adds the committed models of release 1.2, the record and
+documents and the byte comparison in ``make reset-paths-check-final``, and
+changes no input of a stage that had run. It ended::
+
+   SIGNOFF OPEN cuprite_ple_reset_paths (not signed off): 29 passed; open: frozen, sdc, goals; not applicable: antenna, levels
+   pass check_final
+   pass report_classes
+   pass check_models
+   pass scan_shift_final
+   pass xcheck
+
+with ``record`` 22 of 22 against the figures above, so the script reported
+"not signed off" for the open items only.

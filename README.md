@@ -23,14 +23,18 @@ models have no arc from a reset pin. Run 016 built every stage of releases
 28 checks of release 1.2, left `sdc` open for the 5 ns bound and refused
 `[frozen]` and the goals that rest on it, which now stand pending with the
 reason `tool:` while a byte comparison with release 1.1's files stands in.
-Every own check passed on release 1.2's final database. The figures of
-release 1.2 below come from run 016.
+Every own check passed on release 1.2's final database. A `make signoff`
+from a clean checkout, moved to commit 2e868d3 before release 1.2's stages,
+ended SIGNOFF OPEN (29 passed, open only `frozen`, `sdc` and `goals`, record
+22 of 22) with every own check passed (run 016). Release 1.2 is commit
+2e868d3; later commits change documents only. The figures of release 1.2
+below come from run 016.
 
 | release | commit | what it is | state | figures |
 |---|---|---|---|---|
 | 1.0 | d8bb6e1 | the design at LANES 6, RTL frozen at e214c14 | signed off: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty `build/` ended SIGNOFF PASS (31 checks) and the own checks passed (run 012) | the table below |
 | 1.1 | f8ec717 | release 1.0 and the ECO `replay_cycles`: `REPLAY_CYCLES` at 0x0040 and the revision 1 in `ID` bits [19:16], made on the final database of release 1.0 | signed off: one `make signoff SIGNOFF_ARGS=--release` from a clean checkout with an empty `build/` ended SIGNOFF PASS for release 1.0 (31 checks) and for the ECO (32 checks) and the own checks passed (run 015) | below, and run 015's [record](runs/015-release-1.1.rst) |
-| 1.2 | the commit of run 016's record | release 1.1's database, with the fall of each reset pin timed through its synchronizer to the outputs that its reset forces low (`eco/reset_paths/func.sdc`), and models with those arcs | not signed off: 28 checks passed, `sdc` open (the 5 ns bound from `cfg_rst_n` to `reg_ack`), `frozen` and `goals` refused by the command and pending with the reason `tool:`, own checks passed (run 016) | below, and run 016's [record](runs/016-reset-paths.rst) |
+| 1.2 | 2e868d3 | release 1.1's database, with the fall of each reset pin timed through its synchronizer to the outputs that its reset forces low (`eco/reset_paths/func.sdc`), and models with those arcs | not signed off: 28 checks passed, `sdc` open (the 5 ns bound from `cfg_rst_n` to `reg_ack`), `frozen` and `goals` refused by the command and pending with the reason `tool:`, own checks passed (run 016) | below, and run 016's [record](runs/016-reset-paths.rst) |
 
 The repository carries the branch `main` only, and releases are named by
 commit. The outline of all three releases is a die of 187.002 x 134.73 um and
